@@ -1,0 +1,153 @@
+===============================
+Spikenard-QRT Integration Notes
+===============================
+
+The NIC carries two instances of ``qrt``, one per exchange feed port. The
+instances share nothing, and each serves one feed decoder on its west edge and
+the order-entry path and strategy engine on its east edge. The block is
+hardened once, flat, with ``N_ENGINES`` set to 6, and placed twice. Its
+function and ports are specified in Spikenard-QRT Specification and
+Spikenard-QRT Interface, and this note covers what the chip needs to place,
+clock, reset, test and power it.
+
+
+Clocks
+======
+
+============  ========  ==========================================
+Clock         Period    Runs
+============  ========  ==========================================
+``clk_core``  1.111 ns  everything except the register port
+``clk_reg``   10 ns     the register port, asynchronous to core
+============  ========  ==========================================
+
+The two clocks have no required relation. Every crossing between them goes
+through two-flop synchronisers, so they must be declared asynchronous at the
+chip level even when they come from one source. The two instances may share
+their clocks or have their own.
+
+The port budgets refer to the clocks as they arrive at the block's pins. If
+the chip drives the register bus from a clock that ``clk_reg`` is divided
+from, it must time that bus against ``clk_reg`` (or its phase) at the block
+boundary, not against the source clock. The block was signed off with 30 ps of
+setup uncertainty and 5 ps of hold uncertainty (10 ps for B0), and the chip's
+skew between its own registers and the block's clock pins comes out of the
+neighbour's share of each budget.
+
+In the shift mode both clocks run at 10 ns (100 MHz).
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
+released at any time, alone or together, with no relation to the clocks. Each
+must stay low for at least 50 ns, and both clocks must run while either is
+low, because the block synchronises each reset into its domain and resets its
+flops synchronously. At power-up, hold both low for at least 50 ns after the
+clocks are running.
+
+After ``rst_core_n`` rises, the block clears its memories for 256
+``clk_core`` cycles (about 290 ns) and then raises ``STATUS.READY``,
+``feed_ready`` and ``own_ready``. Neighbours need not wait for it, because no
+stream accepts a word before then. A reset of one domain alone leaves the
+other running. A core reset keeps a register access that is in progress and
+finishes it afterwards, and a register reset drops it. Spikenard-QRT
+Interface, section Resets, gives the full behaviour.
+
+In ``test_mode`` the reset pins drive the flops directly, so the scan tester
+controls them. ``test_mode`` must be low in functional operation.
+
+
+Pins
+====
+
+Every data port is registered next to its pin, and the neighbours should
+register theirs too, since the budgets leave the wire to the outside.
+
+=====  ===========================================================  ====  ==============
+Edge   Ports                                                        Pins  Budget
+=====  ===========================================================  ====  ==============
+West   ``feed_valid``, ``feed_data[127:0]``, ``feed_ready``         130   65% in and out
+East   ``own_valid``, ``own_data[71:0]``, ``own_ready``             74    45% in and out
+East   ``rank_valid``, ``rank_data[95:0]``, ``rank_ready``          98    40% in and out
+South  ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,               75    40% of 10 ns
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+South  ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,    38    40% in shift
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+North  none                                                         0
+=====  ===========================================================  ====  ==============
+
+A budget is the share of the period that the chip side uses. The feed
+decoder, for example, has 722 ps of the 1.111 ns cycle for its output and
+wire, and the block drives ``feed_ready`` within 389 ps of the edge, which
+leaves the decoder 722 ps to take it in. The block's
+sign-off assumes each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
+output drives 10 fF.
+
+
+Scan
+====
+
+The block has 16 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
+In the shift mode both clocks run at 10 ns with ``scan_en`` and
+``test_mode`` high. No chain mixes clocks. One chain holds the ``clk_reg``
+flops and the other fifteen the ``clk_core`` flops, balanced in length. Every
+flop except the reset synchronisers is on a chain, and every clock gate is
+open while ``scan_en`` is high. Chain order and length are in the routed
+netlist. Capture is not a separately timed mode in this release.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds these views from the routed database of a revision
+(A0, or B0 after its ECO) into the build folder. None is kept in the
+repository.
+
+===========  ===============================================================
+View         Content
+===========  ===============================================================
+GDS          Layout of the block
+LEF          Abstract with the outline, the pins and routing obstructions
+Liberty      Timing model of the ports
+Netlist      Verilog netlist with scan chains, clock gates and macros
+SPEF         Parasitics of the routed block
+SDC          The block's constraints for the functional and shift modes
+===========  ===============================================================
+
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, with no power gating. Setup is
+signed off at 0.63 V at the slow corner.
+
+The chip's IR-drop budget is shared out between the levels, because their
+drops add. The block's share is 3% of the supply per rail, 19 mV at 0.63 V,
+measured from ideal source points on its M9 straps under a flip-chip bump
+array of 50 um pitch per rail. Drops in the package, the bumps and any chip
+grid above the block come on top and must fit the chip's own share. The
+chip's bumps over the block must therefore be at 50 um pitch per rail or
+finer.
+
+The block is estimated at about 50 mW (1.2 W/mm2 over 250 x 167 um), of which
+the twelve SRAM macros are estimated at 19.2 mW. These are estimates, since
+the macro figures are not from a characterised SRAM.
+
+
+Conditions of use
+=================
+
+The block's outcomes hold only under these conditions, which the neighbours
+must keep:
+
+* Live order IDs on one feed are unique.
+* Every reduce, execute and delete carries its order's price and side.
+* Order entry binds a feed ID to at most one own slot at a time, and unbinds
+  a pending slot once its own session reports the order filled or cancelled.
+* Software clears ``BOOK_INCOMPLETE`` only when the book is empty.
+* The register master follows the four-phase handshake and holds its inputs
+  while ``reg_req`` is high.
+* Each reset is held low for at least 50 ns with both clocks running.

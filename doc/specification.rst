@@ -1,0 +1,822 @@
+===========================
+Spikenard-QRT Specification
+===========================
+
+Spikenard-QRT follows the queue position of our own orders in an exchange's
+market-by-order book. It takes the decoded add, reduce, execute and delete
+messages of one feed, keeps every live order of up to 256 price levels in time
+priority, and after each message that touches a level holding own orders it
+sends out the orders ahead and shares ahead of each of those orders. The NIC
+carries two copies, one per exchange feed port. Each copy is one flat block on
+ASAP7, closed at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The size is set by the parameter ``N_ENGINES``, the number of tree engines.
+Six are planned and 4 to 7 are legal. Figures in this document are for six
+engines unless stated otherwise. The ports, registers and every outcome seen
+at them are specified in Spikenard-QRT Interface, and the chip-level view is
+in Spikenard-QRT Integration Notes.
+
+
+Data flow
+=========
+
+A feed word enters at the west edge into a pin register and a two-entry skid
+buffer. Own-order events (bind and unbind, from order entry) enter at the east
+edge the same way. The ingress unit numbers both streams with one sequence
+counter, merges them in acceptance order, scrambles the order ID and computes
+the map rows and the level bucket.
+
+Dispatch then takes one message at a time. It reads the ID map and the level
+table, allocates nodes and level rows, writes the map, and queues a command
+for the engine that owns the level. Each engine keeps the orders of its levels
+as AVL order-statistic trees in its own node SRAM, and the walk that finishes
+every operation also gives the rank of the order it touched. The own-order
+table then brings every own order at that level up to date from its stored
+rank, without a walk of its own, and passes the records to the rank output at
+the east edge.
+
+=====================  =================  ============================================
+Module                 Memories           Job
+=====================  =================  ============================================
+``qrt``                                   Top level, wiring only
+``qrt_feed_in``                           Pin registers and skid buffers of both input
+                                          streams, sequence numbers, merge, ID scramble,
+                                          map and level hashes
+``qrt_id_map``         four 256x64        Eight-way hashed ID map, tag compare, insert
+                                          with one move, clear by lookup
+``qrt_dispatch``                          Message order, hazard check, level chains and
+                                          free rows, node free lists, engine choice,
+                                          engine queues, own-slot mirror
+``qrt_engine``         one 256x128 each   AVL order-statistic trees of its levels, rank
+                                          of the touched order
+``qrt_level_table``    one 256x64         Level rows, SRAM sweep after reset, arbiter
+                                          with atomic read-modify-write
+``qrt_own_table``      one 64x256         64 own orders with their stored ranks, rank
+                                          update arithmetic
+``qrt_rank_out``                          Output queue and east skid buffer
+``qrt_reg_if``                            Register port in ``clk_reg``, clock crossing
+``qrt_regs``                              Limits and counters in ``clk_core``
+=====================  =================  ============================================
+
+The wrappers ``qrt_sram_256x128``, ``qrt_sram_256x64`` and ``qrt_sram_64x256``
+hold the SRAM macros, ``qrt_clock_gate`` the kit's clock-gate cell, and
+``qrt_sync`` and ``qrt_reset_sync`` the synchronisers.
+
+The block holds ``N_ENGINES + 6`` SRAMs, that is 12 with six engines: six
+``fakeram_256x128``, five ``fakeram_256x64`` and one ``fakeram7_64x256``. Every
+macro reads before it writes, and its read data is valid only in the cycle
+after the read edge, so the design never uses ``rd_out`` later than that.
+
+
+Formats
+=======
+
+Feed word
+---------
+
+Every message type carries its order's price and side.
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+127:64     order ID
+63:32      price in ticks, unsigned
+31:8       quantity
+7:5        reserved, ignored
+4          side (0 bid, 1 ask)
+3:2        reserved, ignored
+1:0        type (0 add, 1 reduce, 2 execute, 3 delete)
+=========  ==================================================
+
+For example, an add of 100 shares of order ``0x0123456789abcdef`` on the bid at
+100000 ticks is ``0x0123456789abcdef_000186a0_00006400``.
+
+Own event
+---------
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+71:70      operation (0 bind, 1 unbind, 2 and 3 reserved)
+69:64      own slot, 0 to 63
+63:0       feed order ID of a bind, ignored by an unbind
+=========  ==================================================
+
+Rank record
+-----------
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+95:90      own slot
+89:87      status
+86:79      orders ahead, 0 to 254
+78:47      shares ahead
+46:23      the own order's remaining quantity after the message
+22:0       sequence number of the message or event that caused it
+=========  ==================================================
+
+====  ===========  ============================================================
+Code  Status       Meaning
+====  ===========  ============================================================
+0     live         The order rests in the book with this rank.
+1     incomplete   As live, but orders ahead of it may be missing.
+2     filled       An execute removed the order, rank as just before.
+3     cancelled    A reduce to zero or a delete removed it, rank as just before.
+4     not found    A bind found no live order, but a live order shares its
+                   map position.
+5     unbound      An unbind freed the slot.
+6     rejected     A bind to a slot in use, or a bind with no map room.
+====  ===========  ============================================================
+
+Code 7 is not used. The ahead fields and the quantity are zero in not-found,
+unbound and rejected records, and the quantity is zero in filled and cancelled
+records.
+
+Node word
+---------
+
+Each engine's ``fakeram_256x128`` holds one order per row. Node 0 is the null
+pointer and never holds an order, so an engine holds 255 orders.
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+7:0        left child
+15:8       right child
+23:16      parent, or the level row when the node is the root
+25:24      balance (0 even, 1 left high, 2 right high)
+26         root
+27         live
+35:28      order count of the left subtree
+67:36      share total of the left subtree
+91:68      quantity
+127:92     S[63:28], the part of the scrambled ID the map does not keep
+=========  ==================================================
+
+Quantities are 24 bits, so the 254 orders ahead of any order hold less than
+2^32 shares and a 32-bit share total never overflows.
+
+Level row
+---------
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+0          valid
+26:1       key, K[32:7] of the level key (see Hashes)
+29:27      engine
+37:30      root node
+45:38      tail node, the last order in time priority
+52:46      own count, 0 to 64
+53         incomplete mark
+54         next valid
+62:55      next row in the bucket chain
+63         zero
+=========  ==================================================
+
+The 128 bucket heads (a valid bit and a row each) and the bitmap of free rows
+are registers in dispatch.
+
+Map entry
+---------
+
+Each ``fakeram_256x64`` row holds two entries, way 0 in bits 31:0 and way 1 in
+bits 63:32.
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+31         valid
+30:28      engine 0 to 6, or 7 for a pending own slot
+27:20      node, or ``{2'b00, slot}`` for engine 7
+19:0       tag, S[27:8]
+=========  ==================================================
+
+Own-table row
+-------------
+
+One ``fakeram7_64x256`` row per own slot. Bits above 146 are zero.
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+63:0       S of the bound or pending ID
+71:64      level row
+79:72      node
+82:80      engine
+90:83      stored orders ahead
+122:91     stored shares ahead
+146:123    stored quantity
+=========  ==================================================
+
+Dispatch and the own table also keep a register mirror of each slot: its state
+(free, pending, binding, bound), whether its engine is known, and its engine,
+level and node.
+
+
+Book rules
+==========
+
+The book is a set of levels, each keyed by side and price and holding its
+orders in time priority, with an ID and a remaining quantity per order. The
+rank of an order is the number and total quantity of the orders before it at
+its level (orders ahead, shares ahead). The 64 own slots are each free,
+pending (bound to an ID that is not in the book) or bound (tracking a live
+order). The reference model in ``model/`` implements exactly these rules.
+
+============  ============================================================
+Message       Effect
+============  ============================================================
+add           Appended at the tail of its level, which is created if
+              needed. A quantity of 0 is allowed and stored.
+reduce by q   If q is below the remaining quantity, it is lowered by q.
+              Otherwise the order is removed as cancelled.
+execute by q  If q is below the remaining quantity, it is lowered by q.
+              Otherwise the order is removed as filled.
+delete        The order is removed as cancelled.
+============  ============================================================
+
+A reduce, execute or delete whose ID is not live at the given side and price
+changes nothing and counts in ``NOT_FOUND``.
+
+After a message that was applied, every own order that is bound at the level
+after the message gets exactly one record, with status live or incomplete, its
+new rank and its remaining quantity. A bound own order that the message
+removed gets one record too, with status filled or cancelled, the rank it had
+just before and quantity 0, and its slot becomes free. No other record is
+sent. For example, take a bid level with order A (300 shares), own order O
+(100) and order B (200), in that order. An execute of A by 300 sends one
+record for O (live, 0 ahead, 0 shares, quantity 100). A reduce of B by 50
+then sends O's record again, unchanged, because B is behind it.
+
+==================================  ===================================================
+Own event and case                  Outcome
+==================================  ===================================================
+bind, slot pending or bound         Rejected record. Nothing else changes.
+bind, ID live                       The slot becomes bound and gets one record (live
+                                    or incomplete, its rank and quantity). Other own
+                                    orders at the level get none.
+bind, ID not live, no live alias    The slot becomes pending, with no record. A later
+                                    add of the ID binds it, and that add's records
+                                    include it.
+bind, ID not live, live alias       Not-found record. The slot stays free.
+bind, no map room                   Rejected record. The slot stays free.
+unbind                              Unbound record whatever the slot's state. The slot
+                                    becomes free.
+reserved operation                  Accepted with no effect and no record.
+==================================  ===================================================
+
+An alias is another order with the same S[27:0], which the map cannot tell
+apart from the ID (see Hashes).
+
+A bind whose order has already left the book stays pending like an early one,
+and it is never resolved by the feed. Order entry must unbind the slot when
+its own session reports the order filled or cancelled, or the slot stays in
+use for good.
+
+A live record reads incomplete when its level carries the incomplete mark or
+the block-wide flag ``BOOK_INCOMPLETE`` is set, both taken as they stand after
+the message in message order. Both mean that the exchange may hold orders
+ahead that the block dropped.
+
+Every accepted feed message and own event takes the next value of one 23-bit
+sequence counter, which starts at 0 after a core reset and wraps. When both
+ports accept on the same edge, the feed message takes the lower number. The
+block applies messages and events in sequence order.
+
+
+Capacity
+========
+
+An add checks for room in this order, and the first miss drops it (no node, no
+map entry, no records):
+
+1. Level. The level exists, or one of the 256 rows is free.
+2. Engine and node. An existing level uses its own engine, which must have a
+   free node. A new level takes the engine with the most free nodes, the
+   lowest index on a tie, and only if that count is above ``NODE_RESERVE``.
+3. Map. One of the ID's eight ways is free, possibly after one resident entry
+   has moved (see Hashes).
+
+==============================================  ===============  ============================
+Case                                            Counter          Outcome besides the drop
+==============================================  ===============  ============================
+No level row free                               ``LEVEL_DROPS``  ``BOOK_INCOMPLETE`` set
+Existing level, its engine has no free node     ``NODE_DROPS``   Level marked incomplete
+New level, no engine above ``NODE_RESERVE``     ``NODE_DROPS``   ``BOOK_INCOMPLETE`` set
+No map way, existing level                      ``MAP_DROPS``    Level marked incomplete
+No map way, new level                           ``MAP_DROPS``    ``BOOK_INCOMPLETE`` set
+Pending bind with no map way                    none             Rejected record, no drop
+==============================================  ===============  ============================
+
+Since each engine has 255 nodes, a level never holds more than 255 orders,
+and the levels of one engine share those nodes. ``NODE_RESERVE`` keeps room in
+every engine for the levels it already owns.
+
+A level is marked only by a dropped add. Its row is freed when its tree is
+empty and no command for it is queued or running. If the freed row carried
+the mark, ``BOOK_INCOMPLETE`` is set, because a dropped order may still rest
+at the exchange at that price. Without this, an own order added later at the
+same price would be published as live with nothing ahead. Only software
+clears ``BOOK_INCOMPLETE`` (``CONTROL`` bit 0), and it should do so when the
+book is known to be empty.
+
+The supported book size is the number of live orders, in the level shape of
+the sustained workload, at which no add is dropped. The figures of the last
+row are printed by ``python3 model/map_study.py``.
+
+===========================  =======  =======  =======  =======
+Engines                      4        5        6        7
+===========================  =======  =======  =======  =======
+Node SRAMs, SRAMs in total   4, 10    5, 11    6, 12    7, 13
+Nodes (orders held at most)  1020     1275     1530     1785
+Map entries                  2048     2048     2048     2048
+Cycles per message, target   12       9.6      8        6.9
+Supported live orders        measured by model/map_study.py
+---------------------------  ----------------------------------
+===========================  =======  =======  =======  =======
+
+
+Hashes
+======
+
+All hashes are bit exact, and the model and the RTL share them.
+
+ID scramble
+-----------
+
+The order ID is scrambled by two Feistel rounds, which is a bijection, so S
+can stand in for the ID everywhere::
+
+    F(x) = rotl32(x, 3) ^ rotl32(x, 11) ^ rotl32(x, 24) ^ 32'h9E3779B9
+    R1   = ID[63:32] ^ F(ID[31:0])
+    R2   = ID[31:0] ^ F(R1)
+    S    = {R1, R2}
+
+The inverse is ``R0 = S[31:0] ^ F(S[63:32])`` and ``L0 = S[63:32] ^ F(R0)``,
+giving ``ID = {L0, R0}``. For example, ID ``0x0123456789abcdef`` scrambles to
+``0x63ac84224cba2adc``.
+
+Map rows and tags
+-----------------
+
+The map has four banks, b = 0 to 3, and each row holds two ways, so an ID has
+eight ways::
+
+    tag      = S[27:8]
+    fold(t)  = t[7:0] ^ t[15:8] ^ {4'b0, t[19:16]}
+    h_b(t)   = rotl8(fold(t), 2*b) ^ C_b,  C = 8'h00, 8'h5A, 8'hA5, 8'h3C
+    row_b(S) = S[7:0] ^ h_b(tag)
+
+Since ``S[7:0] = row ^ h_b(tag)``, an entry's bank, row and tag give back
+S[27:0] exactly, and the node word keeps S[63:28]. A hit (valid, equal tag, in
+the ID's row of that bank) therefore means S[27:0] matches, and the engine
+confirms the rest against the node word. The example ID has tag ``0xcba2a``
+and rows ``0x40``, ``0xf4``, ``0xb0`` and ``0xc7``.
+
+An insert (an add, or a pending bind) takes a free way in the row with the
+most free ways, then the lowest bank, then the lower way. If all eight ways
+are full, it tries to move one resident, taking victims in the order bank 0
+way 0, bank 0 way 1, bank 1 way 0, and so on to bank 3 way 1. A victim in
+bank b with tag t has ``S[7:0] = row ^ h_b(t)``, so its rows in the other
+three banks are known. The first of those banks, in bank order, with a free
+way (the lower way first) takes the victim, and the new entry takes the
+victim's old way. The first victim that can move is moved. If none can, the
+insert fails.
+
+After a removal, the entry is cleared by a fresh lookup of S, taking the
+first entry in bank and way order with the same tag, engine and node, since a
+move may have changed its place. The entry of a pending bind is cleared by the
+same lookup with engine 7, the slot and the tag.
+
+Level buckets
+-------------
+
+A level is keyed by ``K = {side, price}`` (33 bits, side in bit 32)::
+
+    bucket = K[6:0] ^ K[13:7] ^ K[20:14] ^ K[27:21] ^ {2'b00, K[32:28]}
+    key    = K[32:7]
+
+Bucket and key give K back, so the row stores only the key. Prices of one side
+that differ only in their low seven bits never share a bucket. The levels of
+one side that lie in a window of 128m consecutive ticks therefore put at most
+m + 1 rows in a bucket, since the window touches at most m + 1 aligned blocks
+of 128. Note that prices up to 128 ticks apart can still share a bucket
+when they straddle a block boundary (bid 127 and 254 do, and so do bid
+0xfff80 and 0x100000). For example, bid 100000 is key ``0x30d`` in bucket
+``0x2b``.
+
+Each bucket head points to a chain of rows linked through their next fields. A
+new level is linked at the head of its chain in any free row. This holds all
+256 levels whatever their prices. Open addressing with four probes per
+level, by contrast, would be expected to drop its first level near 117 live
+levels.
+
+
+Dispatch
+========
+
+Dispatch carries out all map and level-structure work in one window, one
+operation at a time. Notices from the engines (node free, map clear, level
+empty) and from the own table (clear of a pending entry) go first, then the
+next message. A message therefore always finds the map and the level chains
+exactly as every earlier message left them, and no two updates can interleave.
+Without the window, two adds of different IDs that share their least loaded
+row with one way free would both read the row, both pick the same way, and
+the second would overwrite the first, whose order could then never be
+deleted.
+
+A message also waits while any queued or running reduce, execute or delete,
+or any pending map clear, has the same S[27:0]. This keeps an add followed at
+once by a delete, a bind during an add, and a delete followed by an add of the
+same ID in message order.
+
+For each kind of message, dispatch does the following:
+
+* An add looks up its level by walking the bucket chain, picks the engine and
+  a node from that engine's free bitmap (255 bits, node 0 never free), inserts
+  the map entry, then commits the level row (a new level is linked at its
+  chain head), the map writes and the bitmap, and queues the add. If the ID
+  hits a pending own slot, the slot's number goes with the command.
+* A reduce, execute or delete looks up its level (a miss counts in
+  ``NOT_FOUND``), takes as candidates the map hits whose engine is the level's
+  engine (none counts in ``NOT_FOUND``), and queues the command.
+* A bind to a slot that is not free is answered directly with a rejected
+  record, which can therefore overtake records of that slot still in the
+  engines. Otherwise, if the ID hits live orders, the hits of the first hit's
+  engine become candidates and the bind is queued to that engine. With no
+  hit, a pending entry (engine 7) is inserted, or a rejected record is sent
+  when there is no room.
+* An unbind goes through the slot's engine queue when the slot has an engine
+  (pending after an add claimed it, binding or bound), so that it stays in
+  order with that slot's earlier commands. Otherwise the own table answers it
+  directly and clears any pending entry.
+
+A level-empty notice frees the row only if no queued or running command names
+the level. The row is unlinked from its chain (a walk finds its predecessor)
+and returned to the free bitmap, and ``BOOK_INCOMPLETE`` is set if the row
+carried the mark.
+
+Every level-table access is one atomic transaction in ``qrt_level_table``. It
+reads the row and, if any write-mask bit or an own-count change is given,
+writes back ``(old & ~mask) | (new & mask)`` with the own count adjusted, and
+returns the old row. Each writer merges only its own fields. The SRAM has no
+write mask, so without this an engine that read a row, spent 40 cycles on a
+delete and wrote root and tail back would erase an incomplete mark that
+dispatch set in the meantime. Dispatch has the highest priority at the
+arbiter, the engines share round robin, and the own table comes last.
+
+
+Engines
+=======
+
+An engine takes its commands in order from a two-entry queue. At the start of
+an add, reduce, execute or delete it reads the level row for root and tail.
+Each level is an AVL tree whose in-order position is time priority, and every
+node holds the order count and share total of its left subtree. Nodes never
+move while their order lives. Rotations and removals only relink pointers, so
+neither the map nor the own table ever needs a pointer update.
+
+Every operation ends with a walk to the root, which gives the touched order's
+rank. The walk starts with the node's own left-subtree figures, and at each
+step up from a right child it adds the parent's left-subtree figures plus the
+parent itself. An AVL tree of 255 nodes is at most 11 levels tall, so a walk
+takes at most 10 steps.
+
+* Add writes the new node (live, S[63:28], quantity, empty subtrees) as the
+  right child of the tail, or as the root, rebalances with at most one
+  rotation and walks up. Its rank is every order before it.
+* Reduce and execute confirm the candidates in order (live, and S[63:28]
+  equal). If none confirms, the command ends with a not-found pulse. If the
+  amount is below the quantity, the engine writes the new quantity and walks
+  up, lowering the share total of every ancestor that holds the node in its
+  left subtree. Otherwise it removes the order as a delete does.
+* Delete confirms, walks for the rank, then removes the node by splicing in
+  its successor, updating counts, shares and balance on the way up with up to
+  five rotations, and writes live = 0 into the freed node. It then notifies
+  dispatch (node free, map clear, and level empty when the tree is empty,
+  after the level write-back).
+* Bind confirms the candidates and walks to the root, whose parent field
+  names the level, for the rank. It reports found or missed.
+* Unbind does no SRAM work and is passed on in order.
+
+After an operation that changed the root or the tail, the engine writes them
+back by a read-modify-write masked to bits 45:30.
+
+The walk is a loop through the node SRAM. Read data, pointer select and the
+next address share one cycle, and the sums and compares go into registers off
+that loop. The SRAM is single ported, so an engine does one read or one write
+per cycle.
+
+=======================  ======  ==================================================
+Operation                Cycles  Steps
+=======================  ======  ==================================================
+Level row read or write  3       Through the level-table arbiter
+Add at the tail          20      Read the tail, write the new node and the tail,
+                                 rebalance up with at most one rotation
+Delete                   50      Confirm, rank walk, successor descent, splice,
+                                 walk up writing counts and balance, up to five
+                                 rotations
+Reduce, partial execute  22      Confirm, write the quantity, walk up writing
+                                 share totals
+Bind of a live order     12      Confirm, walk up summing
+=======================  ======  ==================================================
+
+
+Latency and throughput
+======================
+
+A record must leave at most 96 cycles after the message that caused it, with
+one own order at the level and no other traffic. The worst case is a delete
+ahead of the own order.
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+Pin register, skid buffer, sequence number                 2
+Scramble and hashes                                        2
+Map read and first level row of the chain, in parallel     4
+Dispatch decision and queue write                          2
+Engine queue                                               1
+Level row read by the engine                               3
+Delete                                                     50
+Own-table update                                           3
+Rank output                                                2
+Total                                                      69
+=========================================================  ======
+
+This leaves 27 of the 96 cycles. Each further row that dispatch must read in
+the bucket chain adds 3 cycles, so the bound holds while the level is among
+the first ten rows of its chain.
+By the bucket property above, that is always the case when each side's live
+levels lie within 512 consecutive ticks. Each further own order at the level
+delays the last record by about 3 cycles.
+
+The rate target is one message per 8 cycles with six engines, scaling with the
+count, so engines times cycles per message stays within 48. On the sustained
+workload (45% adds, 35% deletes, 15% executes and 5% reduces over about 1,000
+live orders in 64 levels, deeper near the touch, with 16 own orders in 8
+levels) an engine spends about 26 cycles on a message, including its level
+reads and write-back. Levels go to the engine with the most free nodes, so the
+busiest engine carries about 30% of the messages, which keeps it busy for
+about 7.8 of every 8 cycles.
+
+The dispatch window is the second limit. We estimate it at about 4 cycles for
+a reduce, execute or delete, about 5 for an add at an existing level and 7 for
+a new one, 3 more for a move, and 3 for each map clear after a removal. Over
+the workload mix this is about 6 cycles per message, which fits the 8 cycles
+of six engines but leaves only about one cycle at seven. The workload run of
+the testbench measures both limits.
+
+
+Own-order updates
+=================
+
+The own table updates every bound own order at the touched level from its
+stored rank. A message can only change what is ahead of an own order in three
+ways, and the engine's event says which, with the touched order's rank before
+the operation and the shares it took away. The touched order is ahead of an
+own order exactly when its orders ahead are fewer than the own order's.
+
+* An add at the tail changes nothing ahead of an existing order.
+* A removal ahead of an own order lowers its orders ahead by one and its
+  shares ahead by the removed quantity.
+* A reduce or partial execute ahead of it lowers its shares ahead by the
+  amount.
+
+The touched own order, if any, gets its new quantity, or its final record
+when it was removed. Each own order costs a read and a write of its row, about
+3 cycles, and its record. The own count in the level row is raised when a slot
+becomes bound and lowered when it leaves, through the level-table arbiter.
+
+An add whose ID hit a pending slot carries the slot number. If the stored
+S[63:28] matches, the slot becomes bound with the add's rank, the add's
+records include it, and dispatch is asked to clear the pending entry.
+
+
+Clocks and resets
+=================
+
+``clk_core`` (1.111 ns) runs everything except the register port, which runs
+on ``clk_reg`` (10 ns). The two are asynchronous. A register request and its
+held data cross into ``clk_core`` through a toggle handshake on two-flop
+synchronisers (``qrt_sync``), and the acknowledge and read data cross back the
+same way. Crossing paths are bounded by a maximum delay of 1.0 ns.
+
+Both resets, ``rst_core_n`` and ``rst_reg_n``, are synchronised in assertion
+and in release by a two-flop synchroniser (``qrt_reset_sync``) in their own
+domain. The synchroniser's output is the domain's reset, active high, and
+every other flop resets synchronously from it, since the kit's scan flops have
+no asynchronous reset. An asynchronous assertion that reached synchronously
+reset flops and output ports directly could clear some bits of a record and
+not others, or drop ``feed_ready`` at any point in the cycle. Synchronised,
+the reset takes effect on one edge, and its paths are timed like any other.
+
+* ``feed_ready``, ``own_ready`` and ``rank_valid`` are each a flop ANDed with
+  the inverted core reset, so no transfer happens while the core is in reset.
+* After the core reset releases, every SRAM row is written with zeros (256
+  cycles, 64 for the own table), and ``feed_ready`` and ``own_ready`` stay low
+  until the sweep ends and ``STATUS.READY`` is set.
+* Each domain's reset is synchronised into the other.
+* Every clock gate is held enabled while its domain is in reset. Otherwise
+  the flops behind a closed gate would keep their power-up values, for
+  example a false removal notice that frees the null node.
+
+A core reset alone clears the book, the own slots, the counters,
+``NODE_RESERVE``, ``BOOK_INCOMPLETE`` and the sequence number, and records not
+yet sent are lost. A register request that the port has already taken is kept
+and carried out once the core is out of reset, so a core reset never leaves
+the port hanging. Every register access can be repeated without harm, because
+reads have no side effects and writes only set a value or clear one.
+
+A register reset alone makes the port drop its request (``reg_ack`` low) and
+leaves the core, its book and its registers as they are. When both resets
+are asserted, each does as above and the register port starts with no
+request.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 50 ns. The length must cover the
+asynchronous edge waiting for a clock edge, the two synchroniser stages, one
+more edge for the clock gates to open and the gated flops to clear, and the
+crossing of the reset into the other domain, whose synchroniser must see the
+pulse on two of its edges and then clear its own gated flops.
+
+==========================================  ================  ================
+Term                                        ``rst_core_n``    ``rst_reg_n``
+==========================================  ================  ================
+Edge alignment in its own domain            1 core cycle      1 reg cycle
+Two synchroniser stages                     2 core cycles     2 reg cycles
+Clock gates open, gated flops clear         1 core cycle      1 reg cycle
+Seen by the other domain and cleared there  3 reg cycles      3 core cycles
+Total                                       34.4 ns           43.3 ns
+==========================================  ================  ================
+
+We round the longer, 43.3 ns, up to 50 ns (five ``clk_reg`` periods) and use
+it for both. In ``test_mode`` the synchroniser output is replaced by the
+inverted port, so the scan tester drives the reset directly.
+
+
+Scan and clock gating
+=====================
+
+Every flop except the two stages of each reset synchroniser is a scan flop on
+one of 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). In the shift mode
+both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high. No chain
+mixes clocks, so shift needs no lock-up latches. The small ``clk_reg`` domain
+fills one chain and the ``clk_core`` flops are balanced over the other
+fifteen.
+
+No chain ends on the first stage of a synchroniser. That flop would then also
+drive the long net to ``scan_out``, and the extra load shortens the time it
+has to settle from metastability.
+
+Clock gates are explicit ``qrt_clock_gate`` instances of the kit's
+``ICGx1_ASAP7_75t_R``: one per engine (enabled while the engine is busy or a
+command waits), one per dispatch queue and one for the own mirror. Their test
+enable is ``scan_en``, and the enable is forced high while the domain is in
+reset. In ``test_mode`` the reset synchronisers are bypassed as described
+above. The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unread, and
+the flow stitches the chains by location.
+
+
+Timing budgets at SS
+====================
+
+Setup uncertainty is 30 ps, the macro views are typical only and are derated
+by 10%, and we assume about 25 ps of flop setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 15 53
+
+   * - Path
+     - Budget
+     - Derivation
+   * - SRAM loop, ``rd_out`` to ``addr_in``
+     - 786 ps
+     - 1111 less 30 uncertainty, 240 macro clock to output (218 plus 10%),
+       and 55 macro setup
+   * - SRAM to register
+     - 816 ps
+     - 1111 less 30, 240 and 25
+   * - Register to SRAM inputs
+     - about 900 ps
+     - 1111 less 30, 55 and the 60 ps clock lead of the macro, less the
+       flop's clock to output
+   * - Feed input to first register
+     - 334 ps
+     - 35% of the period (389 ps) less 30 and 25
+   * - Flop to ``feed_ready`` pin
+     - 359 ps
+     - 389 less 30, for clock to output, one AND gate and the wire
+   * - Hold at SRAM inputs
+     - 50 ps
+     - Met at every corner by the clock lead
+
+SRAM input hold would otherwise need several delay cells on each of about
+1,460 SRAM input pins, which alone would use most of the hold-buffer limit of
+8% of cell area. Instead, each SRAM clock pin is tapped about 60 ps ahead of
+the flops that launch into it. The SRAM-to-register paths gain that time and
+the loop, which starts and ends at the same macro clock, is unaffected.
+
+The west input arrives with only 35% of the cycle left, so it goes into a
+register with no logic in front, and ``feed_ready`` comes from a flop through
+the single reset gate. LVT is the base flavour, and SLVT is used only where
+repair needs it. SLVT must stay at or below 32% of cells, and the flow aims
+below 30%.
+
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle at 54% utilisation, fixed at RTL freeze from
+the measured area. The estimate is about 9,000 um2 of standard cells (about
+48,000 cells) and 13,494 um2 of macros.
+
+===================  ==================  ======  ===========
+Macro                Size (um)           Count   Area (um2)
+===================  ==================  ======  ===========
+``fakeram_256x128``  16.72 x 84          6       8,427
+``fakeram_256x64``   16.72 x 42          5       3,511
+``fakeram7_64x256``  33.25 x 46.8        1       1,556
+===================  ==================  ======  ===========
+
+The core area is 22,494 / 0.54 = 41,656 um2, and a 3:2 rectangle of that area
+is about 250 x 167 um. All macro pins lie on the left edge, on M4, in the R0
+orientation.
+
+* The north band, 86 um tall (84 um of macro and the halo), holds the six
+  node SRAMs as three facing pairs. The west macro of each pair is mirrored
+  (MY) so that its pins face east, and the east macro stays R0 so that its
+  pins face west. Each pair shares a channel of about 22 um, where the loop
+  logic of its two engines sits along the pin edges. A pair is 55.4 um wide,
+  which leaves about 84 um of the width for the west and east strips and the
+  gaps between pairs.
+* The south band, 47 um tall (the own table is 46.8 um), holds the four map
+  banks as two facing pairs near the centre (MY and R0, like the node pairs).
+  East of them the level table (MY) and the own table (R0) face each other
+  across a channel that holds the level arbiter and the own-table datapath.
+* The middle band takes the remaining 167 - 86 - 47 = 34 um, about 30 um of
+  rows after the halos. Ingress sits at the west end, the hashes and dispatch
+  in the centre above the map banks, the own mirror east of centre, and the
+  rank output at the east end. The rest of each engine sits below its pair.
+* The west strip holds the ingress pin registers and the east strip the own
+  and rank pin registers. North has no pins.
+
+Pins are 130 on the west edge (feed), 172 on the east (own events and rank
+records) and 113 on the south (register port, resets, clocks and test).
+Every macro's pin edge faces the logic it serves, so that each engine's loop
+logic lies right at its ``rd_out`` and ``addr_in`` pins. Placement density is
+capped in the macro channels and along every SRAM pin edge, so that the hold
+cells of the B0 revision can land where they are needed.
+
+
+Power grid
+==========
+
+The block has one supply pair, VDD and VSS. Rails run on M1 and M2 and straps
+on M5 to M9. M5 straps run over every macro so that they reach its M4 power
+pins. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+Static IR drop must stay within 3% of the supply on each rail, that is 19 mV
+at 0.63 V. The analysis adds an estimated 2.0 mW for each 256x128 macro and
+1.2 mW for each smaller one, 19.2 mW for the twelve. We budget about
+1.2 W/mm2 over the block, about 50 mW in all, or 79 mA at 0.63 V. Each rail
+is fed from a flip-chip bump array of 50 um pitch, modelled as source points
+on the M9 straps under each bump (about fifteen per rail over 250 x 167 um),
+never as an ideal supply on every strap. The macro figures are estimates, so
+the IR result is an estimate too.
+
+
+Revision B0
+===========
+
+B0 adopts the margins set after A0 silicon correlation on the NIC's other
+blocks: a hold uncertainty of 10 ps at both corners, and a maximum transition
+of 140 ps on data nets. Both are met by a timing ECO on the routed A0
+database, under these rules:
+
+* SRAMs, ports, clock tree and power grid stay frozen.
+* At most 6% of the standard cells are added, resized or moved, about 2,900
+  at the planned 48,000.
+* Setup, the SLVT limit and the hold-buffer limit still hold.
+* The result is equivalent to the frozen RTL.
+
+An A0 closed exactly to 5 ps of hold and 200 ps of transition would need
+about 1,300 hold fixes and several hundred resizes for B0, too close to the
+cap. The A0 flow therefore repairs hold and transition with margins, and each
+routed A0 run records a forecast of the B0 change count: the endpoints with
+less than 10 ps of hold slack at SS or FF, plus the data nets above 140 ps.
+The ECO is a script on the routed A0 database. The frozen RTL and scripts stay
+as they are, so that make rebuilds the A0 database, and B0 has its own
+sign-off configuration with the same limits, a frozen table and its own
+targets.
+
+
+Status
+======
+
+The RTL is not frozen yet; the outline will be fixed from the measured area at RTL freeze.

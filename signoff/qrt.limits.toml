@@ -1,0 +1,106 @@
+# Spikenard-QRT, the market-by-order queue-position tracker, closed flat as one level.
+# These are the specification's targets for revision A0.
+
+kind = "block"
+kit = "asap7"
+
+# About 48,000 cells are planned with six tree engines. Synthesis settings alone
+# move the count by half, so the bar (1.5 times this figure) sits at twice the plan.
+cells = 64000
+
+[timing]
+max_slew_ns = 0.200
+max_delay_ns = 1.0
+
+# Clocks by mode. Scan shift runs every clock at 100 MHz.
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = ["clk_reg"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.030]
+
+# Port budgets by interface, as a share of the period of the clock that times them.
+# West feed ingress, timed by clk_core.
+[[timing.port]]
+name = ["feed_*"]
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+# East own-order events, timed by clk_core.
+[[timing.port]]
+name = ["own_*"]
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# East rank updates, timed by clk_core.
+[[timing.port]]
+name = ["rank_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# South register port, timed by clk_reg.
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Scan ports in functional mode, timed by clk_core.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Every timed port during scan shift.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Block boundary environment.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[limits]
+ir_drop_pct = 3
+
+# Estimated macro power, added to each instance for the IR-drop analysis.
+[power.macro_mw]
+fakeram_256x128 = 2.0
+fakeram_256x64 = 1.2
+fakeram7_64x256 = 1.2
+
+# Sustained throughput: with six engines one message per 8 cycles, scaling with
+# the engine count, so engines times cycles per message stays within 48.
+[[goal]]
+figure = "engine_cycles_per_message"
+value = "bench_msg_cycles * bench_engines"
+max = 48
+
+# Rank update latency with one own order at the level and no contention.
+[[goal]]
+figure = "bench_max_rank_latency"
+max = 96
