@@ -1,0 +1,1517 @@
+#!/usr/bin/env python3
+"""Writes the testbench case files with the records that the reference model expects."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from avl_tree import AvlTree, deepest, tall_tree_recipe, worst_removal  # noqa: E402
+from qrt_model import (  # noqa: E402
+    ADD, BIND, DELETE, EXECUTE, INCOMPLETE, LIVE, PENDING, REDUCE, UNBIND,
+    BOUND, FREE, QrtModel, REG_CONTROL, REG_ENGINE_FREE, REG_FEED_COUNT, REG_ID,
+    REG_LEVEL_DROPS, REG_LIVE_LEVELS, REG_MAP_DROPS, REG_NODE_DROPS, REG_NODE_RESERVE,
+    REG_NOT_FOUND, REG_OWN_COUNT, REG_RECORD_COUNT, REG_STATUS, feed_word, level_bucket,
+    map_fold, map_rows, own_word, scramble, unscramble)
+
+RUNS = ("basic", "capacity", "alias", "hazards", "backpressure", "resets", "latency",
+        "workload", "registers", "random")
+
+ALL_REGISTERS = (REG_ID, REG_STATUS, REG_CONTROL, REG_NODE_RESERVE, REG_FEED_COUNT,
+                 REG_OWN_COUNT, REG_RECORD_COUNT, REG_MAP_DROPS, REG_NODE_DROPS,
+                 REG_LEVEL_DROPS, REG_NOT_FOUND, REG_LIVE_LEVELS)
+COUNTER_REGISTERS = (REG_FEED_COUNT, REG_OWN_COUNT, REG_RECORD_COUNT, REG_MAP_DROPS,
+                     REG_NODE_DROPS, REG_LEVEL_DROPS, REG_NOT_FOUND, REG_LIVE_LEVELS)
+
+BID = 0
+ASK = 1
+
+
+class Case:
+    """One case file, written command by command against the model.
+
+    In strict mode a D goes in front of every command whose outcome could depend on work that
+    is still in flight inside the block (removals not yet carried out, slot states not yet
+    settled), so the model's one-message-at-a-time view holds.
+    """
+
+    def __init__(self, name, engines, strict=True):
+        self.name = name
+        self.model = QrtModel(engines)
+        self.strict = strict
+        self.lines = []
+        self.auto_drains = 0
+        self.record_less = []
+        self._settle()
+        self.settled = True
+
+    def _settle(self):
+        self.freed_nodes = [0] * 8
+        self.freed_rows = 0
+        self.emptied = set()
+        self.cleared = {}
+        self.busy_slots = set()
+        self.binds_in_flight = False
+
+    # Plain lines
+
+    def comment(self, text):
+        for line in text.split("\n"):
+            self.lines.append("# " + line if line else "#")
+
+    def idle(self, cycles):
+        self.lines.append("I %d" % cycles)
+        self.settled = False
+
+    def drain(self):
+        if self.settled:
+            return
+
+        # D only watches records, so record-less messages get time to finish first
+        quiet = sum(self.record_less[-8:])
+        if quiet:
+            self.idle(40 * min(quiet, 8))
+        self.lines.append("D")
+        self.record_less = []
+        self._settle()
+        self.settled = True
+
+    def reset(self, which, nanoseconds):
+        self.lines.append("Z %s %d" % (which, nanoseconds))
+        if which in ("core", "both"):
+            self.model.reset()
+            self.record_less = []
+            self._settle()
+            self.settled = True
+
+    def read(self, address, drain=True):
+        if drain:
+            self.drain()
+        self.lines.append("R %02x %08x" % (address, self.model.read(address)))
+
+    def write(self, address, data, drain=True):
+        if drain:
+            self.drain()
+        self.model.write(address, data)
+        self.lines.append("W %02x %08x" % (address, data))
+
+    def read_counters(self):
+        for address in COUNTER_REGISTERS + (REG_STATUS,):
+            self.read(address)
+
+    def read_engines(self):
+        for engine in range(8):
+            self.read(REG_ENGINE_FREE + engine)
+
+    # In-flight hazards
+
+    def _map_unsettled(self, scr):
+        own = scr & 0xFFFFFFF
+        rows = map_rows(scr)
+        for bank in range(4):
+            others = self.cleared.get((bank, rows[bank]), set()) - {own}
+            if others:
+                return True
+        if self.model.map.free_ways(scr) == 0:
+            return any(values - {own} for values in self.cleared.values())
+        return False
+
+    def _engine_choice_settled(self):
+        model = self.model
+        chosen = model.choose_engine()
+        if chosen is None:
+            return True
+        lowest = model.free_count(chosen) - self.freed_nodes[chosen]
+        if lowest <= model.node_reserve:
+            return False
+        for engine in range(model.engines):
+            if engine < chosen and lowest <= model.free_count(engine):
+                return False
+            if engine > chosen and lowest < model.free_count(engine):
+                return False
+        return True
+
+    def _add_unsettled(self, order_id, side, price):
+        model = self.model
+        if (side, price) in self.emptied:
+            return True
+        if self._map_unsettled(scramble(order_id)):
+            return True
+        level = model.level(side, price)
+        if level is None:
+            if model.free_rows and len(model.free_rows) <= self.freed_rows:
+                return True
+            if not self._engine_choice_settled():
+                return True
+        else:
+            free = model.free_count(level.engine)
+            if free and free <= self.freed_nodes[level.engine]:
+                return True
+        if self.binds_in_flight and model.predict_add(order_id, side, price):
+            return True
+        return False
+
+    def _note(self, records):
+        effects = self.model.last
+        if effects.freed_engine is not None:
+            self.freed_nodes[effects.freed_engine] += 1
+        if effects.emptied_level is not None:
+            self.emptied.add(effects.emptied_level)
+            self.freed_rows += 1
+        for bank, row, low in effects.cleared_rows:
+            self.cleared.setdefault((bank, row), set()).add(low)
+        self.busy_slots |= effects.touched_slots
+        self.record_less.append(0 if records else 1)
+
+    # Feed and own ports
+
+    def feed(self, order_id, side, price, qty, kind):
+        if self.strict and kind == ADD and self._add_unsettled(order_id, side, price):
+            self.auto_drains += 1
+            self.drain()
+        word = feed_word(order_id, price, qty, side, kind)
+        records = self.model.feed(word)
+        self.lines.append("F %032x" % word)
+        self.settled = False
+        self.lines.extend("E %024x" % record for record in records)
+        self._note(records)
+
+        # The block flag of a freed marked level is set late
+        if self.strict and self.model.last.marked_freed:
+            self.drain()
+        return records
+
+    def add(self, order_id, side, price, qty):
+        return self.feed(order_id, side, price, qty, ADD)
+
+    def reduce(self, order_id, qty):
+        order = self.model.orders[order_id]
+        return self.feed(order_id, order.level.side, order.level.price, qty, REDUCE)
+
+    def execute(self, order_id, qty=None):
+        order = self.model.orders[order_id]
+        amount = order.qty if qty is None else qty
+        return self.feed(order_id, order.level.side, order.level.price, amount, EXECUTE)
+
+    def delete(self, order_id):
+        order = self.model.orders[order_id]
+        return self.feed(order_id, order.level.side, order.level.price, 0, DELETE)
+
+    def own(self, operation, slot, order_id=0):
+        if self.strict and operation == BIND:
+            if slot in self.busy_slots or self._map_unsettled(scramble(order_id)):
+                self.auto_drains += 1
+                self.drain()
+        word = own_word(operation, slot, order_id)
+        records = self.model.own(word)
+        self.lines.append("O %018x" % word)
+        self.settled = False
+        self.lines.extend("E %024x" % record for record in records)
+        self._note(records)
+        if operation == BIND and records and (records[0] >> 87) & 7 in (LIVE, INCOMPLETE):
+            self.binds_in_flight = True
+        return records
+
+    def bind(self, slot, order_id):
+        return self.own(BIND, slot, order_id)
+
+    def unbind(self, slot):
+        return self.own(UNBIND, slot)
+
+    # Output
+
+    def counts(self):
+        counts = {}
+        for line in self.lines:
+            if line.startswith("#"):
+                continue
+            counts[line[0]] = counts.get(line[0], 0) + 1
+        return counts
+
+    def cycles(self):
+        """Rough simulation length in clk_core cycles, for the size budget."""
+        total = 0
+        for line in self.lines:
+            kind = line[0]
+            if kind in "FO":
+                total += 10
+            elif kind == "D":
+                total += 150
+            elif kind in "RW":
+                total += 110
+            elif kind == "I":
+                total += int(line.split()[1])
+            elif kind == "Z":
+                total += 400
+        return total
+
+    def save(self, folder):
+        model = self.model
+        assert model.ambiguous_binds == 0, self.name
+        assert model.pending_alias_misses == 0, self.name
+        assert model.candidate_overflows == 0, self.name
+        self.drain()
+        path = os.path.join(folder, self.name + ".txt")
+        with open(path, "w") as handle:
+            handle.write("# Queue-position tracker case %s, N_ENGINES = %d\n"
+                         % (self.name, model.engines))
+            handle.write("\n".join(self.lines))
+            handle.write("\n")
+        return path
+
+
+class Ids:
+    """Order IDs from a fixed seed, plus IDs built from chosen scrambled values."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.used = set()
+
+    def fresh(self):
+        while True:
+            value = self.rng.getrandbits(64)
+            if value not in self.used:
+                self.used.add(value)
+                return value
+
+    def settled(self, case, side, price):
+        """A fresh ID whose add needs no drain, if one of a few tries gives it."""
+        for _ in range(16):
+            value = self.fresh()
+            if not case._add_unsettled(value, side, price):
+                return value
+        return value
+
+    def from_scr(self, scr):
+        value = unscramble(scr)
+        self.used.add(value)
+        return value
+
+    def sharing_bank0(self, rows):
+        """An ID whose bank 0 row is rows[0] and whose other three rows differ from rows."""
+        while True:
+            scr = self.rng.getrandbits(64) & ~0xFF
+            own_rows = map_rows(scr)
+            scr |= own_rows[0] ^ rows[0]
+            own_rows = map_rows(scr)
+            if own_rows[0] == rows[0] and all(own_rows[bank] != rows[bank] for bank in (1, 2, 3)):
+                return self.from_scr(scr)
+
+    def group_member(self, low, fold):
+        """An ID whose four map rows are those of every ID with this S[7:0] and fold."""
+        high = self.rng.getrandbits(12)
+        tag_middle = high & 0xFF
+        tag_top = high >> 8
+        tag = (tag_top << 16) | (tag_middle << 8) | (fold ^ tag_middle ^ tag_top)
+        assert map_fold(tag) == fold
+        scr = (self.rng.getrandbits(36) << 28) | (tag << 8) | low
+        return self.from_scr(scr)
+
+
+# Basic
+
+def case_basic(engines):
+    case = Case("basic", engines)
+    ids = Ids(101)
+    a = [ids.fresh() for _ in range(8)]
+    b = [ids.fresh() for _ in range(8)]
+
+    case.comment("Own order bound before its add, then orders added ahead of and behind it")
+    case.bind(0, a[1])
+    case.add(a[0], BID, 1000, 100)
+    case.add(a[1], BID, 1000, 50)
+    case.add(a[2], BID, 1000, 70)
+    case.bind(1, a[2])
+    case.add(a[3], BID, 1000, 30)
+
+    case.comment("Other levels on both sides, no own orders there")
+    case.add(b[0], ASK, 1010, 200)
+    case.add(b[1], ASK, 1011, 10)
+    case.add(a[4], BID, 999, 40)
+
+    case.comment("Reduce ahead of both own orders, of an own order, and behind them")
+    case.reduce(a[0], 30)
+    case.reduce(a[2], 20)
+    case.reduce(a[3], 5)
+
+    case.comment("Partial execute ahead, then execute of the exact remainder (filled)")
+    case.execute(a[0], 10)
+    case.execute(a[0], 60)
+
+    case.comment("Delete behind the own orders")
+    case.delete(a[3])
+
+    case.comment("Own order filled by an execute larger than its quantity")
+    case.execute(a[1], 1000)
+
+    case.comment("Own order cancelled by a reduce to zero")
+    case.reduce(a[2], 50)
+
+    case.comment("Ask side: bind live orders, delete ahead, delete an own order (cancelled)")
+    case.add(b[2], ASK, 1010, 300)
+    case.add(b[3], ASK, 1010, 400)
+    case.bind(2, b[3])
+    case.bind(3, b[2])
+    case.delete(b[0])
+    case.delete(b[2])
+    case.add(b[4], ASK, 1010, 25)
+
+    case.comment("Zero quantities: add of 0 shares, reduce by 0, execute by 0")
+    case.add(b[5], ASK, 1010, 0)
+    case.bind(4, b[5])
+    case.reduce(b[4], 0)
+    case.execute(b[3], 0)
+    case.reduce(b[5], 0)
+
+    case.comment("Not found: each removal type for an unknown ID at a live level and at a missing level")
+    unknown = ids.fresh()
+    case.feed(unknown, ASK, 1010, 5, REDUCE)
+    case.feed(unknown, ASK, 1010, 5, EXECUTE)
+    case.feed(unknown, ASK, 1010, 0, DELETE)
+    case.feed(unknown, BID, 1234, 5, REDUCE)
+    case.feed(unknown, BID, 1234, 5, EXECUTE)
+    case.feed(unknown, BID, 1234, 0, DELETE)
+
+    case.comment("Removal of an order that has already gone")
+    case.feed(a[3], BID, 1000, 0, DELETE)
+
+    case.comment("Bind after the fill stays pending, other adds at the level do not bind it")
+    c = [ids.fresh() for _ in range(4)]
+    case.add(c[0], BID, 995, 80)
+    case.add(c[1], BID, 995, 90)
+    case.bind(5, c[1])
+    case.execute(c[0])
+    case.drain()
+    case.bind(6, c[0])
+    case.add(c[2], BID, 995, 60)
+    case.reduce(c[1], 10)
+    case.read(REG_STATUS)
+    case.unbind(6)
+
+    case.comment("Pending bind is taken by a later add of the same ID")
+    case.feed(c[3], BID, 995, 0, DELETE)
+    case.bind(7, c[3])
+    case.add(c[3], BID, 995, 45)
+    case.execute(c[1], 5)
+
+    case.comment("Bind to a slot that is bound, and to one that is pending: rejected")
+    pending_id = ids.fresh()
+    case.bind(8, pending_id)
+    case.bind(7, c[2])
+    case.bind(8, c[2])
+
+    case.comment("Reserved own operations are accepted without effect and take a sequence number")
+    case.own(2, 9, c[2])
+    case.own(3, 7, c[2])
+    case.execute(c[2], 1)
+
+    case.comment("Unbind of a free, a pending and a bound slot")
+    case.unbind(10)
+    case.unbind(8)
+    case.unbind(7)
+    case.execute(c[3], 5)
+
+    case.comment("Two slots on one order, then it is filled")
+    case.bind(11, c[2])
+    case.bind(12, c[2])
+    case.add(ids.fresh(), BID, 995, 15)
+    case.execute(c[2])
+
+    case.comment("Bind of a live order at a level with other own orders: only that slot gets a record")
+    d = [ids.fresh() for _ in range(5)]
+    for index, order_id in enumerate(d):
+        case.add(order_id, ASK, 1015 + (index % 2), 10 * (index + 1))
+    case.bind(13, d[0])
+    case.bind(14, d[4])
+    case.bind(15, d[2])
+    case.delete(d[2])
+    case.execute(d[0], 3)
+
+    case.comment("Full prices and quantities")
+    e = [ids.fresh() for _ in range(4)]
+    case.add(e[0], BID, 0, 0xFFFFFF)
+    case.add(e[1], BID, 0, 0xFFFFFF)
+    case.bind(16, e[1])
+    case.add(e[2], ASK, 0xFFFFFFFF, 1)
+    case.bind(17, e[2])
+    case.add(e[3], ASK, 0xFFFFFFFF, 0xFFFFFF)
+    case.reduce(e[0], 0xFFFFFE)
+    case.execute(e[2], 0xFFFFFF)
+
+    case.comment("Counters and levels")
+    case.read_counters()
+    case.read_engines()
+    return case
+
+
+# Capacity
+
+def case_capacity(engines):
+    case = Case("capacity", engines)
+    ids = Ids(202)
+    model = case.model
+
+    case.comment("Level A takes 254 nodes of engine 0, own order at its head")
+    level_a = [ids.fresh() for _ in range(254)]
+    for index, order_id in enumerate(level_a):
+        case.add(order_id, BID, 3000, 10 + index % 7)
+    case.bind(0, level_a[0])
+    case.read(REG_ENGINE_FREE)
+
+    case.comment("Engine write-back against a new mark: add takes the last node, the add right\n"
+                 "after it is dropped and marks level A while the engine writes the level back")
+    last = [ids.fresh() for _ in range(2)]
+    case.add(last[0], BID, 3000, 11)
+    case.add(last[1], BID, 3000, 12)
+    case.drain()
+    case.reduce(level_a[0], 1)
+    case.read(REG_NODE_DROPS)
+    case.read(REG_ENGINE_FREE)
+
+    case.comment("Takeover after dropped adds: an own order joins the marked level")
+    case.delete(level_a[5])
+    case.drain()
+    takeover = ids.fresh()
+    case.bind(1, takeover)
+    case.add(takeover, BID, 3000, 40)
+    case.execute(level_a[1], 2)
+
+    case.comment("Engine 0 full: a new level goes to engine 1")
+    other = ids.fresh()
+    case.add(other, ASK, 3100, 5)
+    case.bind(2, other)
+    case.read_engines()
+
+    case.comment("Marked level freed: BOOK_INCOMPLETE is set and every live record says incomplete")
+    case.unbind(0)
+    case.unbind(1)
+    for order_id in list(order.id for order in model.level(BID, 3000).orders):
+        case.delete(order_id)
+    case.read(REG_STATUS)
+    case.read(REG_LIVE_LEVELS)
+    case.add(ids.fresh(), ASK, 3100, 6)
+    case.reduce(other, 1)
+
+    case.comment("CONTROL bit 0 clears BOOK_INCOMPLETE")
+    case.write(REG_CONTROL, 1)
+    case.read(REG_STATUS)
+    case.reduce(other, 1)
+
+    case.comment("NODE_RESERVE: a new level needs more free nodes than the reserve")
+    case.write(REG_NODE_RESERVE, 250)
+    reserve_levels = []
+    while True:
+        price = 3200 + len(reserve_levels)
+        order_id = ids.fresh()
+        dropped = model.predict_add(order_id, ASK, price)
+        case.add(order_id, ASK, price, 7)
+        if dropped:
+            break
+        reserve_levels.append(price)
+        while model.free_count(model.level(ASK, price).engine) > 250:
+            case.add(ids.fresh(), ASK, price, 8)
+    case.read(REG_NODE_DROPS)
+    case.read(REG_STATUS)
+    case.read_engines()
+
+    case.comment("Existing levels still take adds at or below the reserve")
+    case.add(ids.fresh(), ASK, reserve_levels[0], 9)
+    case.reduce(other, 1)
+
+    case.comment("Reserve 255 refuses every new level, reserve 0 allows it again")
+    case.write(REG_NODE_RESERVE, 255)
+    case.add(ids.fresh(), BID, 3300, 9)
+    case.write(REG_NODE_RESERVE, 0)
+    case.add(ids.fresh(), BID, 3300, 9)
+    case.read(REG_NODE_DROPS)
+    case.write(REG_CONTROL, 1)
+    case.read(REG_STATUS)
+
+    case.comment("Full level table: bids share one bucket, asks are 128 ticks apart, then one more")
+    own_level = ids.fresh()
+    bid_prices = [(column << 7) | (column ^ 0x15) for column in range(1, 128)]
+    assert len({level_bucket(BID, price) for price in bid_prices}) == 1
+    ask_prices = [0x40000 + 128 * step for step in range(128)]
+    assert len({level_bucket(ASK, price) for price in ask_prices}) == 128
+    case.add(own_level, BID, bid_prices[0], 10)
+    case.bind(3, own_level)
+    wanted = [(BID, price) for price in bid_prices] + [(ASK, price) for price in ask_prices]
+    created = []
+    for side, price in wanted:
+        if len(model.levels) == 256:
+            break
+        if model.level(side, price) is None:
+            order_id = ids.fresh()
+            case.add(order_id, side, price, 3)
+            created.append(order_id)
+    case.read(REG_LIVE_LEVELS)
+    case.add(ids.fresh(), ASK, 0x50000, 3)
+    case.read(REG_LEVEL_DROPS)
+    case.read(REG_STATUS)
+    case.add(ids.fresh(), BID, bid_prices[0], 4)
+
+    case.comment("A freed row takes the next new level, after the drain")
+    case.delete(created[-1])
+    case.add(ids.fresh(), ASK, 0x50000, 3)
+    case.read(REG_LIVE_LEVELS)
+    case.write(REG_CONTROL, 1)
+    case.add(ids.fresh(), BID, bid_prices[0], 4)
+    case.read_counters()
+    case.read_engines()
+    return case
+
+
+# Alias
+
+def case_alias(engines):
+    case = Case("alias", engines)
+    ids = Ids(303)
+    model = case.model
+
+    case.comment("Two live orders whose scrambled IDs differ only in S bit 28, at one level")
+    base = ids.rng.getrandbits(64) & ~(1 << 28)
+    twin = [ids.from_scr(base), ids.from_scr(base | (1 << 28))]
+    watch = ids.fresh()
+    case.add(twin[0], BID, 4000, 100)
+    case.add(twin[1], BID, 4000, 200)
+    case.add(watch, BID, 4000, 5)
+    case.bind(0, watch)
+    case.bind(1, twin[1])
+    case.bind(2, twin[0])
+    case.execute(twin[1], 50)
+    case.execute(twin[0], 30)
+    case.reduce(twin[1], 10)
+    case.delete(twin[0])
+
+    case.comment("Bind of the gone twin while the other is live: not found")
+    case.bind(3, twin[0])
+    case.add(ids.fresh(), BID, 4000, 1)
+
+    case.comment("Removals of the gone twin find the live one in the map and must not touch it")
+    case.feed(twin[0], BID, 4000, 1, REDUCE)
+    case.feed(twin[0], BID, 4000, 1, EXECUTE)
+    case.feed(twin[0], BID, 4000, 0, DELETE)
+    case.execute(twin[1])
+
+    case.comment("Twins at two levels in different engines")
+    base = ids.rng.getrandbits(64) & ~(1 << 28)
+    pair = [ids.from_scr(base), ids.from_scr(base | (1 << 28))]
+    case.add(pair[0], ASK, 4100, 70)
+    case.add(pair[1], ASK, 4101, 80)
+    assert model.orders[pair[0]].engine != model.orders[pair[1]].engine
+    watch_a = ids.fresh()
+    watch_b = ids.fresh()
+    case.add(watch_a, ASK, 4100, 1)
+    case.add(watch_b, ASK, 4101, 1)
+    case.bind(4, watch_a)
+    case.bind(5, watch_b)
+    case.execute(pair[1], 5)
+    case.delete(pair[0])
+    case.execute(pair[1])
+
+    case.comment("Map rows filled by IDs with one S[7:0] and one fold, so they share all four rows.\n"
+                 "The first entry (bank 0 way 0) is an ID with other rows in banks 1 to 3,\n"
+                 "the ninth add moves it to bank 1 and the tenth finds no room")
+    low = ids.rng.getrandbits(8)
+    group = [ids.group_member(low, 0x3C) for _ in range(9)]
+    rows = map_rows(scramble(group[0]))
+    outsider = ids.sharing_bank0(rows)
+    rows = map_rows(scramble(group[0]))
+    assert all(map_rows(scramble(member)) == rows for member in group)
+    assert map_rows(scramble(outsider))[0] == rows[0] and map_rows(scramble(outsider))[1] != rows[1]
+    watch = ids.fresh()
+    case.add(watch, ASK, 4200, 1)
+    case.bind(6, watch)
+    case.add(outsider, ASK, 4200, 2)
+    for member in group[:7]:
+        case.add(member, ASK, 4200, 3)
+    assert model.map.free_ways(scramble(group[7])) == 0
+    case.add(group[7], ASK, 4200, 4)
+    assert model.last.displaced
+    case.add(group[8], ASK, 4200, 5)
+    assert model.last.drop == "map"
+    case.bind(10, group[7])
+    case.read(REG_MAP_DROPS)
+
+    case.comment("The moved entry is still found, the dropped order is not in the book")
+    case.execute(outsider, 1)
+    case.feed(group[8], ASK, 4200, 1, REDUCE)
+    case.reduce(group[7], 1)
+
+    case.comment("Bind that needs a pending entry in full rows: rejected")
+    late = ids.group_member(low, 0x3C)
+    case.bind(7, late)
+    case.read(REG_MAP_DROPS)
+
+    case.comment("Delete frees one way, two adds sharing the rows arrive back to back:\n"
+                 "the first takes the way, the second is dropped")
+    case.delete(group[0])
+    case.drain()
+    first = ids.group_member(low, 0x3C)
+    second = ids.group_member(low, 0x3C)
+    case.add(first, BID, 4300, 6)
+    case.add(second, BID, 4300, 7)
+    case.bind(8, first)
+    case.read(REG_MAP_DROPS)
+
+    case.comment("Same with one resident that can move: both adds are placed")
+    low_two = ids.rng.getrandbits(8)
+    members = [ids.group_member(low_two, 0x81) for _ in range(8)]
+    movable = ids.sharing_bank0(map_rows(scramble(members[0])))
+    watch = ids.fresh()
+    case.add(watch, BID, 4400, 1)
+    case.bind(9, watch)
+    case.add(movable, BID, 4400, 2)
+    for member in members[:6]:
+        case.add(member, BID, 4400, 3)
+    case.add(members[6], BID, 4400, 4)
+    case.add(members[7], BID, 4400, 5)
+    assert model.last.displaced and model.last.drop is None
+    case.bind(11, members[7])
+    case.delete(movable)
+    case.execute(members[6], 1)
+    case.execute(members[7], 1)
+    case.read_counters()
+    return case
+
+
+# Hazards
+
+def case_hazards(engines):
+    case = Case("hazards", engines)
+    ids = Ids(404)
+
+    case.comment("Own order at the head of the level watches every message")
+    head = ids.fresh()
+    case.add(head, BID, 2000, 100)
+    case.bind(0, head)
+    slot = 1
+
+    for gap in (0, 1, 2, 3):
+        label = "back to back" if gap == 0 else "%d idle cycles apart" % gap
+
+        case.drain()
+        case.comment("Add X then delete X, %s" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 10)
+        if gap:
+            case.idle(gap)
+        case.delete(order_id)
+
+        case.drain()
+        case.comment("Add X then execute X fully, then reduce of X (not found), %s" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 20)
+        if gap:
+            case.idle(gap)
+        case.execute(order_id)
+        case.feed(order_id, BID, 2000, 1, REDUCE)
+
+        case.drain()
+        case.comment("Add X then bind X, %s" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 30)
+        if gap:
+            case.idle(gap)
+        case.bind(slot, order_id)
+        case.reduce(order_id, 1)
+        slot += 1
+
+        case.drain()
+        case.comment("Bind X then add X, %s" % label)
+        order_id = ids.fresh()
+        case.bind(slot, order_id)
+        if gap:
+            case.idle(gap)
+        case.add(order_id, BID, 2000, 40)
+        case.delete(order_id)
+        slot += 1
+
+        case.drain()
+        case.comment("Delete X then add X again at the same level and at another level, %s" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 50)
+        case.drain()
+        case.delete(order_id)
+        if gap:
+            case.idle(gap)
+        case.add(order_id, BID, 2000, 51)
+        case.delete(order_id)
+        if gap:
+            case.idle(gap)
+        case.add(order_id, ASK, 2001, 52)
+        case.delete(order_id)
+
+        case.drain()
+        case.comment("Execute X fully then bind X, %s: the bind stays pending" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 60)
+        case.drain()
+        case.execute(order_id)
+        if gap:
+            case.idle(gap)
+        case.bind(slot, order_id)
+        case.reduce(head, 1)
+        case.drain()
+        case.unbind(slot)
+        slot += 1
+
+        case.drain()
+        case.comment("Delete X then bind X, %s" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 70)
+        case.drain()
+        case.delete(order_id)
+        if gap:
+            case.idle(gap)
+        case.bind(slot, order_id)
+        case.drain()
+        case.unbind(slot)
+        slot += 1
+
+        case.drain()
+        case.comment("Add, reduce, execute, bind and delete of X in a row, %s" % label)
+        order_id = ids.fresh()
+        case.add(order_id, BID, 2000, 80)
+        for step in range(4):
+            if gap:
+                case.idle(gap)
+            if step == 0:
+                case.reduce(order_id, 5)
+            elif step == 1:
+                case.execute(order_id, 5)
+            elif step == 2:
+                case.bind(slot, order_id)
+            else:
+                case.delete(order_id)
+        slot += 1
+
+    case.drain()
+    case.comment("Last order of a level deleted, then the level is created again after a drain")
+    lone = ids.fresh()
+    case.add(lone, ASK, 2100, 5)
+    case.bind(slot, lone)
+    case.delete(lone)
+    case.add(ids.fresh(), ASK, 2100, 6)
+    case.read_counters()
+    return case
+
+
+# Random traffic
+
+class Traffic:
+    """Random messages and own events against the model, with the case's drain rules."""
+
+    def __init__(self, case, seed, max_live=250, slots=40, prices=24, far=True):
+        self.case = case
+        self.model = case.model
+        self.rng = random.Random(seed)
+        self.ids = Ids(seed + 1)
+        self.max_live = max_live
+        self.slots = slots
+        self.gone = []
+        self.pending_adds = []
+        self.reserve_steps = 0
+        keys = []
+        for step in range(prices):
+            keys.append((BID, 6000 - step))
+            keys.append((ASK, 6001 + step))
+        if far:
+            for step in range(1, 5):
+                keys.append((BID, 6000 - 128 * step))
+                keys.append((ASK, 6001 + 128 * step))
+            keys += [(BID, 0), (ASK, 0xFFFFFFFF), (BID, 0x80000000)]
+        self.keys = keys
+
+    def quantity(self):
+        roll = self.rng.random()
+        if roll < 0.05:
+            return 0
+        if roll < 0.10:
+            return self.rng.randrange(1 << 24)
+        return self.rng.randrange(1, 1000)
+
+    def live_order(self):
+        orders = self.model.orders
+        if not orders:
+            return None
+        return self.rng.choice(list(orders.values()))
+
+    def free_slot(self):
+        free = [slot for slot in range(self.slots) if self.model.slots[slot].state == FREE]
+        quiet = [slot for slot in free if slot not in self.case.busy_slots]
+        if quiet:
+            return self.rng.choice(quiet)
+        if free:
+            return self.rng.choice(free)
+        return None
+
+    def add(self):
+        case = self.case
+        if len(self.model.orders) >= self.max_live:
+            return self.remove(DELETE)
+        fresh = False
+        if self.pending_adds and self.rng.random() < 0.5:
+            order_id = self.pending_adds.pop(0)
+        elif self.gone and self.rng.random() < 0.05:
+            order_id = self.gone.pop(self.rng.randrange(len(self.gone)))
+        else:
+            order_id = self.ids.fresh()
+            fresh = True
+        if order_id in self.model.orders:
+            return
+
+        # Prefer an add that needs no drain, so drains stay rare
+        for attempt in range(4):
+            if fresh and attempt:
+                order_id = self.ids.fresh()
+            side, price = self.rng.choice(self.keys)
+            if not case._add_unsettled(order_id, side, price):
+                break
+            if attempt < 3 and self.rng.random() < 0.8:
+                existing = list(self.model.levels)
+                if existing:
+                    side, price = self.rng.choice(existing)
+                    if not case._add_unsettled(order_id, side, price):
+                        break
+        case.add(order_id, side, price, self.quantity())
+
+    def remove(self, kind):
+        case = self.case
+        order = self.live_order()
+        if order is None:
+            return
+        if kind == EXECUTE and self.rng.random() < 0.5:
+            order = order.level.orders[0]
+        roll = self.rng.random()
+        if kind == DELETE:
+            case.delete(order.id)
+        elif roll < 0.5 and order.qty > 1:
+            if kind == REDUCE:
+                case.reduce(order.id, self.rng.randrange(1, order.qty))
+            else:
+                case.execute(order.id, self.rng.randrange(1, order.qty))
+        elif roll < 0.8:
+            case.feed(order.id, order.level.side, order.level.price, order.qty, kind)
+        else:
+            case.feed(order.id, order.level.side, order.level.price,
+                      order.qty + self.rng.randrange(1, 100), kind)
+        if order.id not in self.model.orders:
+            self.gone.append(order.id)
+
+    def missing(self):
+        if self.gone and self.rng.random() < 0.5:
+            order_id = self.rng.choice(self.gone)
+            if order_id in self.model.orders:
+                return
+        else:
+            order_id = self.ids.fresh()
+        side, price = self.rng.choice(self.keys)
+        self.case.feed(order_id, side, price, self.quantity(), self.rng.choice((REDUCE, EXECUTE, DELETE)))
+
+    def bind(self):
+        case = self.case
+        slot = self.free_slot()
+        roll = self.rng.random()
+        if slot is None or roll < 0.1:
+            slot = self.rng.randrange(self.slots)
+        if roll < 0.6:
+            order = self.live_order()
+            if order is None:
+                return
+            case.bind(slot, order.id)
+        elif roll < 0.9:
+            order_id = self.ids.fresh()
+            case.bind(slot, order_id)
+            if self.model.slots[slot].state == PENDING:
+                self.pending_adds.append(order_id)
+        elif self.gone:
+            case.bind(slot, self.rng.choice(self.gone))
+
+    def unbind(self):
+        states = {FREE: [], PENDING: [], BOUND: []}
+        for slot in range(self.slots):
+            states[self.model.slots[slot].state].append(slot)
+        roll = self.rng.random()
+        pick = BOUND if roll < 0.6 else PENDING if roll < 0.85 else FREE
+        if not states[pick]:
+            pick = FREE
+        self.case.unbind(self.rng.choice(states[pick]))
+
+    def registers(self):
+        case = self.case
+        roll = self.rng.random()
+        if roll < 0.25:
+            for address in self.rng.sample(COUNTER_REGISTERS + (REG_STATUS,), 3):
+                case.read(address)
+            case.read(REG_ENGINE_FREE + self.rng.randrange(8))
+        elif roll < 0.6:
+            most = max(self.model.free_count(engine) for engine in range(self.model.engines))
+            reserve = self.rng.choice((255, most, most - 1, most - 3))
+            case.write(REG_NODE_RESERVE, max(reserve, 0))
+            self.reserve_steps = self.rng.randrange(5, 40)
+        elif roll < 0.9:
+            case.write(REG_CONTROL, self.rng.choice((1, 1, 2, 3)))
+        else:
+            case.read(REG_STATUS)
+            case.read(REG_NODE_RESERVE)
+
+    def step(self, weights):
+        if self.reserve_steps:
+            self.reserve_steps -= 1
+            if not self.reserve_steps:
+                self.case.write(REG_NODE_RESERVE, 0)
+                self.case.write(REG_CONTROL, 1)
+        action = self.rng.choices(list(weights), list(weights.values()))[0]
+        if action == "add":
+            self.add()
+        elif action in ("delete", "execute", "reduce"):
+            self.remove({"delete": DELETE, "execute": EXECUTE, "reduce": REDUCE}[action])
+        elif action == "missing":
+            self.missing()
+        elif action == "bind":
+            self.bind()
+        elif action == "unbind":
+            self.unbind()
+        elif action == "reserved":
+            self.case.own(self.rng.choice((2, 3)), self.rng.randrange(64), self.ids.fresh())
+        elif action == "idle":
+            self.case.idle(self.rng.randrange(1, 24))
+        elif action == "drain":
+            self.case.drain()
+        elif action == "registers":
+            self.registers()
+
+
+RANDOM_MIX = {"add": 40, "delete": 18, "execute": 12, "reduce": 8, "missing": 3, "bind": 6,
+              "unbind": 4, "reserved": 1, "idle": 5, "drain": 1, "registers": 1}
+
+
+def case_random(engines):
+    case = Case("random", engines)
+    traffic = Traffic(case, 505, max_live=300, slots=48)
+    case.comment("Random traffic over both sides with binds and unbinds; register reads after drains")
+    for _ in range(3000):
+        traffic.step(RANDOM_MIX)
+    case.write(REG_NODE_RESERVE, 0)
+    case.read_counters()
+    case.read_engines()
+    return case
+
+
+def case_backpressure(engines):
+    case = Case("backpressure", engines)
+    traffic = Traffic(case, 606, max_live=120, slots=64, prices=8, far=False)
+    mix = {"add": 40, "delete": 20, "execute": 14, "reduce": 8, "missing": 2, "bind": 10,
+           "unbind": 3, "reserved": 0.5, "idle": 1, "drain": 0.3}
+    case.comment("Random traffic over few levels with many own orders, so most messages give\n"
+                 "several records while the testbench holds rank_ready low")
+    for _ in range(1800):
+        traffic.step(mix)
+    case.read_counters()
+    return case
+
+
+# Resets
+
+def case_resets(engines):
+    case = Case("resets", engines)
+    rng = random.Random(707)
+    mix = dict(RANDOM_MIX)
+    mix["registers"] = 0
+    mix["drain"] = 0.5
+    plan = [("core", 50), ("reg", 50), ("both", 50), ("core", 200), ("reg", 120),
+            ("both", 60), ("core", 50), ("reg", 50), ("both", 90), ("core", 75)]
+    for index, (which, nanoseconds) in enumerate(plan):
+        traffic = Traffic(case, 710 + index, max_live=150, slots=32)
+        case.comment("Traffic before reset %d (%s, %d ns)" % (index, which, nanoseconds))
+        if index % 3 == 0:
+            case.write(REG_NODE_RESERVE, 3 + index)
+        for _ in range(rng.randrange(120, 220)):
+            traffic.step(mix)
+        case.comment("Reset in mid-traffic, then a transfer in the first cycle after it")
+        case.reset(which, nanoseconds)
+        if index % 2 == 0:
+            traffic.add()
+            traffic.bind()
+        else:
+            traffic.bind()
+            traffic.add()
+        for _ in range(40):
+            traffic.step(mix)
+        case.read_counters()
+        case.read(REG_NODE_RESERVE)
+        if index % 3 == 2:
+            case.read_engines()
+    return case
+
+
+# Registers
+
+def case_registers(engines):
+    case = Case("registers", engines)
+    ids = Ids(808)
+    model = case.model
+
+    case.comment("Every register after reset")
+    for address in ALL_REGISTERS:
+        case.read(address)
+    case.read_engines()
+
+    case.comment("NODE_RESERVE keeps bits 7:0")
+    case.write(REG_NODE_RESERVE, 0xFFFFFF17)
+    case.read(REG_NODE_RESERVE)
+    case.write(REG_NODE_RESERVE, 0)
+    case.read(REG_NODE_RESERVE)
+
+    case.comment("Writes to read-only and unused addresses are ignored, CONTROL reads 0")
+    for address in (REG_ID, REG_STATUS, REG_FEED_COUNT, REG_LIVE_LEVELS, REG_ENGINE_FREE,
+                    REG_ENGINE_FREE + 7, 0x0C, 0x0F, 0x20, 0xFF):
+        case.write(address, 0xA5A5A5A5)
+    case.write(REG_CONTROL, 0xFFFFFFFC)
+    for address in ALL_REGISTERS + (REG_ENGINE_FREE, 0x0C, 0x0F, 0x20, 0xFF):
+        case.read(address)
+
+    case.comment("Reads during traffic of registers that traffic does not change")
+    orders = []
+    for index in range(40):
+        order_id = ids.fresh()
+        orders.append(order_id)
+        case.add(order_id, index % 2, 7000 + index % 5, 10 + index)
+        if index == 3:
+            case.bind(0, orders[0])
+        if index % 8 == 5:
+            case.read((REG_ID, REG_CONTROL, REG_NODE_RESERVE, 0x40, REG_STATUS)[index // 8],
+                      drain=False)
+    for order_id in orders[1:20]:
+        case.delete(order_id)
+        if order_id == orders[7]:
+            case.read(REG_ID, drain=False)
+
+    case.comment("Counters after traffic")
+    case.read_counters()
+    case.read_engines()
+
+    case.comment("Drops for every drop counter, and not-found messages")
+    case.write(REG_NODE_RESERVE, 255)
+    case.add(ids.fresh(), BID, 7100, 1)
+    case.write(REG_NODE_RESERVE, 0)
+    low = ids.rng.getrandbits(8)
+    group = [ids.group_member(low, 0x42) for _ in range(9)]
+    for member in group:
+        case.add(member, ASK, 7200, 2)
+    case.feed(ids.fresh(), ASK, 7200, 1, DELETE)
+    level_ids = []
+    price = 10000
+    while len(model.levels) < 256:
+        order_id = ids.fresh()
+        level_ids.append(order_id)
+        case.add(order_id, ASK, price, 1)
+        price += 1
+    case.add(ids.fresh(), ASK, price, 1)
+    case.read_counters()
+
+    case.comment("CONTROL bit 1 clears counters 0x04 to 0x0A but not LIVE_LEVELS or the flag")
+    case.write(REG_CONTROL, 2)
+    case.read_counters()
+    case.comment("CONTROL bit 0 clears the flag")
+    case.write(REG_CONTROL, 1)
+    case.read(REG_STATUS)
+    case.add(ids.fresh(), ASK, price + 1, 1)
+    case.write(REG_CONTROL, 3)
+    case.read_counters()
+
+    case.comment("Release the levels and read every address")
+    for order_id in level_ids:
+        case.delete(order_id)
+    for address in range(256):
+        case.read(address)
+    return case
+
+
+# Latency
+
+def case_latency(engines):
+    case = Case("latency", engines)
+    ids = Ids(909)
+    model = case.model
+    case.comment("One own order at the touched level, every message followed by a drain.\n"
+                 "The engine keeps the level as an AVL tree in time order. For each size we bind\n"
+                 "the own order to the deepest order (longest walk), then add, reduce and execute\n"
+                 "the deepest other order, execute another fully and delete the order whose\n"
+                 "removal rotates most (deepest splice on a tie), as an AVL tree with successor\n"
+                 "splice would do it.")
+
+    # Size sweep on one level
+    tree = AvlTree()
+    side = BID
+    price = 7000
+    slot = 0
+
+    def grow(target):
+        while len(tree) < target:
+            order_id = ids.settled(case, side, price)
+            case.add(order_id, side, price, 10 + len(tree) % 50)
+            tree.append(order_id)
+
+    def check():
+        assert tree.keys() == [order.id for order in model.level(side, price).orders]
+
+    sizes = (1, 2, 3, 4, 7, 8, 16, 32, 64, 128, 192, 254, 255)
+    for size in sizes:
+        grow(size)
+        case.drain()
+        case.comment("Tree of %d orders, height %d" % (len(tree), tree.tree_height()))
+        own = deepest(tree)
+        case.bind(slot, own)
+        case.drain()
+        if len(tree) < 255:
+            order_id = ids.fresh()
+            case.add(order_id, side, price, 33)
+            tree.append(order_id)
+            case.drain()
+        target = deepest(tree, exclude={own}) or own
+        case.reduce(target, 1)
+        case.drain()
+        case.execute(target, 1)
+        case.drain()
+        if len(tree) > 1:
+            target = deepest(tree, exclude={own})
+            case.execute(target)
+            tree.remove(target)
+            case.drain()
+        if len(tree) > 1:
+            target, score = worst_removal(tree, exclude={own})
+            case.comment("Delete with %d rotations, splice at depth %d" % (score[0], score[1]))
+            case.delete(target)
+            tree.remove(target)
+            case.drain()
+        if size in (16, 255):
+            case.comment("Own order filled")
+            case.execute(own)
+            tree.remove(own)
+        elif size == 128:
+            case.comment("Own order cancelled")
+            case.delete(own)
+            tree.remove(own)
+        else:
+            case.unbind(slot)
+        case.drain()
+        check()
+
+    # Tall sparse trees
+    case.comment("Sparse trees of heights 8 to 11 at four new levels, built by appends and by\n"
+                 "deletes of leaves that keep every height on the right spine. Their left\n"
+                 "subtrees are minimal (Fibonacci) AVL trees, so removing the leaf at the end of\n"
+                 "the path that always takes the shorter child rotates at every level on the way\n"
+                 "up: up to five rotations at height 11 (232 orders)")
+    builds = []
+    for index, height in enumerate((11, 10, 9, 8)):
+        operations, most = tall_tree_recipe(height)
+        assert most <= 255
+        keys = {}
+        builds.append({"side": ASK, "price": 7100 + index, "operations": operations, "keys": keys,
+                       "tree": AvlTree(), "height": height})
+    position = 0
+    while any(position < len(build["operations"]) for build in builds):
+        for build in builds:
+            if position >= len(build["operations"]):
+                continue
+            operation, key = build["operations"][position]
+            if operation == "add":
+                order_id = ids.settled(case, build["side"], build["price"])
+                build["keys"][key] = order_id
+                case.add(order_id, build["side"], build["price"], 1 + key % 97)
+                build["tree"].append(order_id)
+            else:
+                order_id = build["keys"][key]
+                case.delete(order_id)
+                build["tree"].remove(order_id)
+        position += 1
+    case.drain()
+    for build in builds:
+        tree = build["tree"]
+        assert tree.keys() == [order.id for order in model.level(build["side"], build["price"]).orders]
+        case.comment("Height %d tree of %d orders" % (tree.tree_height(), len(tree)))
+        target, score = worst_removal(tree)
+        own = deepest(tree, exclude={target})
+        case.bind(slot, own)
+        case.drain()
+        case.comment("Delete with %d rotations, splice at depth %d" % (score[0], score[1]))
+        case.delete(target)
+        tree.remove(target)
+        case.drain()
+        target, score = worst_removal(tree, exclude={own}, measure="walk")
+        case.comment("Delete with %d rotations, splice at depth %d" % (score[1], score[0] - score[1]))
+        case.delete(target)
+        tree.remove(target)
+        case.drain()
+        case.reduce(own, 1)
+        case.drain()
+        case.unbind(slot)
+        case.drain()
+    return case
+
+
+# Workload
+
+def depth_profile(distance):
+    return int(round(8 + 30 * math.exp(-distance / 8.0)))
+
+
+def case_workload(engines, messages=12000):
+    case = Case("workload", engines, strict=False)
+    rng = random.Random(1001)
+    ids = Ids(1002)
+    model = case.model
+    touches = (50040, 50044, 50048, 50045, 50051)
+    assert touches[2] % 128 == 0
+    depth = 32
+    recent = {}
+    born = {}
+    slot_used = {}
+    stats = {"own_replaced": 0, "most_used": 0}
+
+    def wanted(touch):
+        levels = {}
+        for distance in range(depth):
+            levels[(BID, touch - 1 - distance)] = depth_profile(distance)
+            levels[(ASK, touch + distance)] = depth_profile(distance)
+        return levels
+
+    def own_levels(touch):
+        return [(BID, touch - 1 - distance) for distance in range(4)] + \
+               [(ASK, touch + distance) for distance in range(4)]
+
+    def own_count(key):
+        return sum(1 for slot in model.slots
+                   if slot.state in (BOUND, PENDING) and slot_level.get(id(slot)) == key)
+
+    slot_level = {}
+    queued_own = {}
+
+    def quiet_slot(now):
+        for slot_number in range(64):
+            slot = model.slots[slot_number]
+            if slot.state == FREE and now - slot_used.get(slot_number, -10 ** 6) > 1500:
+                return slot_number
+        raise AssertionError("no quiet slot")
+
+    def use_slot(slot_number, now):
+        slot_used[slot_number] = now
+
+    def note(now):
+        for slot_number in model.last.touched_slots:
+            use_slot(slot_number, now)
+        if model.last.emptied_level is not None:
+            recent[model.last.emptied_level] = now
+        if model.last.new_level:
+            born[model.last.new_level] = now
+        used = max(255 - model.free_count(engine) for engine in range(model.engines))
+        stats["most_used"] = max(stats["most_used"], used)
+        assert model.last.drop is None, "workload drop"
+
+    case.comment("Sustained workload: 64 levels (32 a side) around the touch, deeper near it,\n"
+                 "about 1,000 live orders, 16 own orders at the four best levels of each side")
+
+    # Fill
+    touch = touches[0]
+    targets = wanted(touch)
+    order = sorted(targets, key=lambda key: (-targets[key], key))
+    now = 0
+    for key in order:
+        own_spots = []
+        if key in own_levels(touch):
+            own_spots = [targets[key] // 3, 2 * targets[key] // 3]
+        for index in range(targets[key]):
+            order_id = ids.fresh()
+            if index in own_spots:
+                slot_number = quiet_slot(now)
+                case.bind(slot_number, order_id)
+                slot_level[id(model.slots[slot_number])] = key
+                use_slot(slot_number, now)
+            case.add(order_id, key[0], key[1], rng.randrange(1, 400))
+            note(now)
+            now += 1
+    case.drain()
+    fill = len(model.orders)
+    case.comment("Fill done: %d live orders in %d levels." % (fill, len(model.levels)))
+    case.comment("Measurement window: every F and O line from here to the next D")
+
+    # Window
+    counts = {ADD: 0, DELETE: 0, EXECUTE: 0, REDUCE: 0}
+    phase_length = messages // len(touches)
+    for message in range(messages):
+        now += 1
+        if message % phase_length == 0 and message // phase_length < len(touches):
+            touch = touches[message // phase_length]
+            targets = wanted(touch)
+            case.comment("Touch at %d" % touch)
+
+            # Own orders off the new own levels are cancelled
+            for slot_number, slot in enumerate(model.slots):
+                if slot.state == BOUND and slot_level.get(id(slot)) not in own_levels(touch):
+                    queued_own.setdefault("cancel", []).append(slot.order.id)
+
+        # Own orders topped up by a bind ahead of the add
+        for key in own_levels(touch):
+            if own_count(key) + len(queued_own.get(key, [])) < 2:
+                slot_number = quiet_slot(now)
+                order_id = ids.fresh()
+                case.bind(slot_number, order_id)
+                slot_level[id(model.slots[slot_number])] = key
+                use_slot(slot_number, now)
+                queued_own.setdefault(key, []).append(order_id)
+                stats["own_replaced"] += 1
+
+        roll = rng.random()
+        kind = ADD if roll < 0.45 else DELETE if roll < 0.80 else EXECUTE if roll < 0.95 else REDUCE
+        counts[kind] += 1
+
+        if kind == ADD:
+            # New levels one at a time, so each engine choice sees the last level's growth
+            young = any(now - born.get(key, -10 ** 6) < 2000 and len(level.orders) < targets.get(key, 0) // 2
+                        for key, level in model.levels.items())
+
+            def open_key(key):
+                if now - recent.get(key, -10 ** 6) <= 512:
+                    return False
+                return not young or model.level(*key) is not None
+
+            pending_keys = [key for key in queued_own if key != "cancel" and queued_own[key]
+                            and open_key(key)]
+            if pending_keys:
+                key = pending_keys[0]
+                order_id = queued_own[key].pop(0)
+            else:
+                choices = [key for key in targets if open_key(key)]
+                weights = []
+                for key in choices:
+                    level = model.level(*key)
+                    current = len(level.orders) if level else 0
+                    weights.append(max(targets[key] - current, 0) + 0.3)
+                key = rng.choices(choices, weights)[0]
+                order_id = ids.fresh()
+            case.add(order_id, key[0], key[1], rng.randrange(1, 400))
+        else:
+            target = None
+            if kind == DELETE and queued_own.get("cancel"):
+                order_id = queued_own["cancel"].pop(0)
+                target = model.orders.get(order_id)
+            if target is None and kind == EXECUTE:
+                side = rng.randrange(2)
+                levels = [level for key, level in model.levels.items() if key[0] == side]
+                if levels:
+                    best = max(levels, key=lambda level: level.price if side == BID else -level.price)
+                    target = best.orders[0]
+            if target is None and kind == DELETE:
+                stale = [level for key, level in model.levels.items() if key not in targets]
+                if stale and rng.random() < 0.7:
+                    target = rng.choice(rng.choice(stale).orders)
+            if target is None:
+                for _ in range(20):
+                    candidate = rng.choice(list(model.orders.values()))
+                    key = (candidate.level.side, candidate.level.price)
+                    if len(candidate.level.orders) > 1 or key not in targets:
+                        target = candidate
+                        break
+            if target is None:
+                target = rng.choice(list(model.orders.values()))
+            if kind == DELETE:
+                case.delete(target.id)
+            elif kind == EXECUTE:
+                full = rng.random() < 0.7 or target.qty < 2
+                case.execute(target.id, None if full else rng.randrange(1, target.qty))
+            else:
+                partial = rng.random() < 0.9 and target.qty > 1
+                case.reduce(target.id, rng.randrange(1, target.qty) if partial else target.qty)
+        note(now)
+
+    case.drain()
+    loose = engine_margin(case)
+    case.comment("End of the measurement window: %d feed messages (%d add, %d delete, %d execute,\n"
+                 "%d reduce), %d own orders placed, %d live orders at the end. The most used\n"
+                 "engine peaked at %d of 255 nodes, and at %d when new levels may take any engine\n"
+                 "within 8 free nodes of the best (five replays), so no drop is expected."
+                 % (messages, counts[ADD], counts[DELETE], counts[EXECUTE], counts[REDUCE],
+                    stats["own_replaced"], len(model.orders), stats["most_used"], loose))
+    for address in (REG_MAP_DROPS, REG_NODE_DROPS, REG_LEVEL_DROPS, REG_STATUS, REG_FEED_COUNT,
+                    REG_OWN_COUNT, REG_RECORD_COUNT, REG_NOT_FOUND, REG_LIVE_LEVELS):
+        case.read(address)
+    return case
+
+
+class LooseEngineModel(QrtModel):
+    """Model whose new levels may go to any engine near the most free one, as can happen in the
+    block when removals are still in flight at the level's creation."""
+
+    def __init__(self, engines, seed, slack):
+        self.rng = random.Random(seed)
+        self.slack = slack
+        super().__init__(engines)
+
+    def choose_engine(self):
+        best = max(self.free_count(engine) for engine in range(self.engines))
+        if best <= self.node_reserve:
+            return None
+        near = [engine for engine in range(self.engines)
+                if self.free_count(engine) >= best - self.slack
+                and self.free_count(engine) > self.node_reserve]
+        return self.rng.choice(near)
+
+
+def engine_margin(case, replays=5, slack=8):
+    """Most nodes used in one engine when the workload is replayed with loose engine choice."""
+    most = 0
+    for seed in range(replays):
+        model = LooseEngineModel(case.model.engines, seed, slack)
+        for line in case.lines:
+            if line.startswith("F "):
+                model.feed(int(line[2:], 16))
+            elif line.startswith("O "):
+                model.own(int(line[2:], 16))
+            else:
+                continue
+            assert model.last.drop is None, "drop with loose engine choice"
+            used = max(255 - model.free_count(engine) for engine in range(model.engines))
+            most = max(most, used)
+    return most
+
+
+BUILDERS = {
+    "basic": case_basic,
+    "capacity": case_capacity,
+    "alias": case_alias,
+    "hazards": case_hazards,
+    "backpressure": case_backpressure,
+    "resets": case_resets,
+    "latency": case_latency,
+    "workload": case_workload,
+    "registers": case_registers,
+    "random": case_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("folder", nargs="?", default=os.path.join(repository, "tests", "cases"))
+    parser.add_argument("--engines", type=int, default=6)
+    parser.add_argument("--only", nargs="*", default=None)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.folder, exist_ok=True)
+    for name in arguments.only or RUNS:
+        case = BUILDERS[name](arguments.engines)
+        case.save(arguments.folder)
+        counts = case.counts()
+        print("%-13s F %6d  O %5d  E %6d  D %5d  R %4d  W %3d  Z %2d  about %d cycles"
+              % (name, counts.get("F", 0), counts.get("O", 0), counts.get("E", 0),
+                 counts.get("D", 0), counts.get("R", 0), counts.get("W", 0), counts.get("Z", 0),
+                 case.cycles()))
+
+
+if __name__ == "__main__":
+    main()
