@@ -126,7 +126,7 @@ module qrt_id_map (
       if (free_ways[bank] != 2'b00) begin
         plan_ok = 1'b1;
         plan_bank = 2'(bank);
-        plan_way = ~free_ways[bank][0];
+        plan_way = !free_ways[bank][0];
       end
     end
     for (int bank = 3; bank >= 0; bank--) begin
@@ -289,33 +289,49 @@ module qrt_id_map (
         if (2'(bank) == direct_bank) begin
           bank_enable[bank] = 1'b1;
           bank_write[bank] = 1'b1;
-          bank_write_data[bank][32 * direct_way +: 32] = new_entry;
+          if (direct_way) begin
+            bank_write_data[bank][63:32] = new_entry;
+          end else begin
+            bank_write_data[bank][31:0] = new_entry;
+          end
         end
       end else if (insert_start) begin
         if (2'(bank) == victim_bank) begin
           bank_enable[bank] = 1'b1;
           bank_write[bank] = 1'b1;
-          bank_write_data[bank][32 * victim_way +: 32] = new_entry;
+          if (victim_way) begin
+            bank_write_data[bank][63:32] = new_entry;
+          end else begin
+            bank_write_data[bank][31:0] = new_entry;
+          end
         end else if (2'(bank) == target_bank) begin
           bank_enable[bank] = 1'b1;
           bank_write[bank] = 1'b1;
           bank_address[bank] = target_row;
           bank_write_data[bank] = target_data;
-          bank_write_data[bank][32 * target_way +: 32] = victim_entry;
+          if (target_way) begin
+            bank_write_data[bank][63:32] = victim_entry;
+          end else begin
+            bank_write_data[bank][31:0] = victim_entry;
+          end
         end
       end else if (clear_read) begin
         if (clear_found && 2'(bank) == clear_bank) begin
           bank_enable[bank] = 1'b1;
           bank_write[bank] = 1'b1;
           bank_write_data[bank] = bank_read_data[bank];
-          bank_write_data[bank][32 * clear_way +: 32] = 32'd0;
+          if (clear_way) begin
+            bank_write_data[bank][63:32] = 32'd0;
+          end else begin
+            bank_write_data[bank][31:0] = 32'd0;
+          end
         end
-      end else if (lookup_start || clear_start) begin
-        bank_enable[bank] = 1'b1;
-        bank_address[bank] = start_rows[bank];
       end else if (search_active && !victim_last) begin
         bank_enable[bank] = 2'(bank) != issue_bank;
         bank_address[bank] = issue_rows[bank];
+      end else begin
+        bank_enable[bank] = lookup_start || clear_start;
+        bank_address[bank] = start_rows[bank];
       end
     end
   end
