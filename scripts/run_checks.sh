@@ -23,7 +23,11 @@ step() {
 step model-test make model-test
 step check-cases make check-cases
 step bench make bench
+step mutants make mutants
 step fourstate make fourstate
+step flow make place
+step floorplan-check make flow-check
+step early make early
 
 echo
 if [ -n "$failures" ]; then

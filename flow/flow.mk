@@ -1,0 +1,83 @@
+# Implementation flow on OpenROAD-flow-scripts, included by the top Makefile.
+# A stage runs again when the content of its inputs changes, not their dates.
+
+FLOW_RUN ?= base
+DESIGN_JSON ?= design.json
+NUM_CORES ?= 8
+FLOW_WORK := build/flow/$(FLOW_RUN)
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrt/base
+
+# Cells kept out of the netlist. DFFHQx4 has no scan twin, and SLVT is left to
+# timing repair so that it lands only on paths that need it.
+DONT_USE_BASE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE_SYNTH := $(DONT_USE_BASE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES)
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC_FILES = $(wildcard flow/constraints/*.sdc)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth.mk flow/check_constraints.tcl
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/common.tcl flow/outline.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/common.tcl \
+	flow/scan_stitch.tcl flow/pins.tcl flow/check_constraints.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/place.mk flow/release_density_caps.tcl flow/place_repair.tcl
+
+# Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
+# The stamp holds the hash of the inputs that the stage last completed with.
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  { $(4); } && echo "$$hash" > $(FLOW_STAMPS)/$(1) && \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/stage_times.txt; \
+	fi
+endef
+
+# Constraint check of one mode's SDC on a stage's database
+check_sdc = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) \
+	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb \
+	CHECK_ENDPOINTS=$(if $(filter shift,$(1)),0,1)
+
+.PHONY: synth floorplan global_place place flow-check early place-image
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(DONT_USE_SYNTH) $(NUM_CORES),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(call check_sdc,flow,1_synth) && $(call check_sdc,func,1_synth) && \
+	  $(call check_sdc,shift,1_synth))
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-floorplan)
+
+global_place: floorplan
+	$(call run_stage,global_place,$(GLOBAL_PLACE_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(call check_sdc,flow,3_3_place_gp) && $(call check_sdc,func,3_3_place_gp) && \
+	  $(call check_sdc,shift,3_3_place_gp))
+
+place: global_place
+	$(call run_stage,place,$(PLACE_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Floorplan and scan targets on the placed database
+flow-check: place
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.py) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) FLOORPLAN_RECORD=$(abspath $(FLOW_RESULTS)/floorplan.json)
+
+# The report is copied beside the run because every sign-off run empties its folder.
+early: place
+	signoff run signoff/qrt.toml --early $(FLOW_RESULTS)/3_place.odb; status=$$?; \
+	  cp build/signoff/qrt.early/report.json $(FLOW_WORK)/early_report.json; exit $$status
+
+place-image: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/place_image.py) RUN_LOG_NAME_STEM=place_image \
+	  IMAGE_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) IMAGE_FILE=$(abspath build/flow/$(FLOW_RUN)_place.png)

@@ -1,0 +1,74 @@
+# Sign-off of qrt, closed flat on ASAP7
+
+include = "signoff/qrt.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[files]
+synth = "build/flow/base/results/asap7/qrt/base/1_2_yosys.v"
+odb = "build/flow/base/results/asap7/qrt/base/6_final.odb"
+gds = "build/flow/base/results/asap7/qrt/base/6_final.gds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset port enters the two-flop synchroniser of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so scan drives each domain reset from its port"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added after synthesis; scan_en low gives the functional design"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage", "u_regs.acknowledge_toggle"]
+to = ["u_reg_if.u_core_reset_sync.first_stage", "u_reg_if.u_acknowledge_sync.first_stage"]
+reason = "the core reset and the acknowledge toggle enter clk_reg through two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_reset_sync.second_stage", "u_reg_if.request_toggle"]
+to = ["u_regs.u_reg_reset_sync.first_stage", "u_regs.u_request_sync.first_stage"]
+reason = "the register-port reset and the request toggle enter clk_core through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.request_write", "u_reg_if.request_address", "u_reg_if.request_wdata"]
+reason = "the request is held from before its toggle flips until it is acknowledged, and clk_core takes it one cycle after the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "read data is held from before the acknowledge toggle flips until the next request, and clk_reg takes it after the synchronised toggle"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "no register holds more than eight bits, so reg_wdata[31:8] is ignored as the register map states"
