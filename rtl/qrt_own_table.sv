@@ -118,7 +118,7 @@ module qrt_own_table #(
   logic out_write_now;
   logic claim_write_now;
   logic credit_ok;
-  logic issue;
+  logic start_read;
   logic [1:0] in_flight;
   logic sram_enable;
   logic sram_write;
@@ -277,7 +277,7 @@ module qrt_own_table #(
   end
 
   // Job register and phase. A direct request keeps the slot state it met on arrival, because
-  // dispatch may free the slot in the mirror on the same edge.
+  // dispatch frees the slot in the mirror on the edge that hands the request over.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= PHASE_IDLE;
@@ -379,7 +379,7 @@ module qrt_own_table #(
                      && {1'b0, notice_count} + {2'b00, in_flight} < QUEUE_DEPTH;
   assign out_write_now = out_valid && out_write;
   assign claim_write_now = !reset && sweep_done && !out_write_now && claim_write_valid;
-  assign issue = !reset && sweep_done && phase == PHASE_ITERATE && slot_set != '0
+  assign start_read = !reset && sweep_done && phase == PHASE_ITERATE && slot_set != '0
                  && !out_write_now && !claim_write_valid && credit_ok;
 
   always_comb begin
@@ -409,7 +409,7 @@ module qrt_own_table #(
       sram_write = 1'b1;
       sram_address = claim_write_slot;
       sram_write_data[FIELD_SCR +: 64] = claim_write_scr;
-    end else if (issue) begin
+    end else if (start_read) begin
       sram_enable = 1'b1;
     end
   end
@@ -449,13 +449,13 @@ module qrt_own_table #(
       read_slot <= '0;
       read_state <= '0;
     end else begin
-      read_valid <= issue;
+      read_valid <= start_read;
       if (phase == PHASE_MATCH) begin
         slot_set <= match_set;
-      end else if (issue) begin
+      end else if (start_read) begin
         slot_set[first_slot] <= 1'b0;
       end
-      if (issue) begin
+      if (start_read) begin
         read_slot <= first_slot;
         read_state <= mirror_state[first_slot];
         if (job_direct) begin
@@ -606,12 +606,6 @@ module qrt_own_table #(
       new_level_delta = OWN_DELTA_PLUS;
     end
     new_notice_valid = capture_state == SLOT_PENDING && (job_kind == EV_UNBIND || bind_now);
-
-    // Dispatch frees the slot of a direct unbind in its own window, so the pending entry's clear
-    // cannot depend on the state seen here
-    if (job_kind == EV_UNBIND && int'(last_grant) == DIRECT_INDEX) begin
-      new_notice_valid = 1'b1;
-    end
   end
 
   // Output stage

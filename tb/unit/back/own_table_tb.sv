@@ -240,6 +240,28 @@ module own_table_tb;
     direct_valid = 1'b0;
   endtask
 
+  // Direct unbind with the FREE claim that dispatch makes on the edge of the hand-over
+  task automatic send_direct_freeing(input int slot, input int seq);
+    @(negedge clk);
+    direct.kind = DIRECT_UNBIND;
+    direct.slot = 6'(slot);
+    direct.seq = 23'(seq);
+    direct_valid = 1'b1;
+    #0.1;
+    while (!direct_ready) begin
+      @(negedge clk);
+      #0.1;
+    end
+    claim = '0;
+    claim.slot = 6'(slot);
+    claim.state = SLOT_FREE;
+    claim_valid = 1'b1;
+    @(posedge clk);
+    #0.1;
+    direct_valid = 1'b0;
+    claim_valid = 1'b0;
+  endtask
+
   function automatic event_t ev(input ev_kind_t kind, input int seq, input int level, input int engine,
                                 input int node, input int orders, input longint shares,
                                 input int qty, input int delta);
@@ -273,6 +295,7 @@ module own_table_tb;
   localparam logic [63:0] S31 = 64'h1357_9BDF_0246_8ACE;
   localparam logic [63:0] S41 = 64'h0F0F_1E1E_2D2D_3C3C;
   localparam logic [63:0] S7 = 64'h7777_0000_1234_5678;
+  localparam logic [63:0] S42 = 64'h4242_4242_0ABC_DEF0;
 
   event_t e;
   int sweep_cycles;
@@ -450,6 +473,14 @@ module own_table_tb;
     expect_record(41, STATUS_UNBOUND, 0, 0, 0, 116);
     expect_notice(S41, 41);
     settle("direct unbind of pending 41");
+
+    // Dispatch frees the pending slot in the mirror as it hands the unbind over
+    send_claim(42, SLOT_PENDING, 1'b0, 0, 1'b1, S42);
+    send_direct_freeing(42, 200);
+    expect_record(42, STATUS_UNBOUND, 0, 0, 0, 200);
+    expect_notice(S42, 42);
+    settle("direct unbind of pending 42 freed by dispatch");
+    check_slot("direct unbind of pending 42 freed by dispatch", 42, SLOT_FREE, 1'b0, 0);
 
     send_direct(DIRECT_REJECT, 3, 117);
     expect_record(3, STATUS_REJECTED, 0, 0, 0, 117);
