@@ -12,7 +12,10 @@ The budgets recomputed and found to hold were the macro area against the
 outline near 250 x 167 um, the pins per edge, the 786 ps SRAM loop, the port
 budgets, the worst delete (47 SRAM accesses in the worst tree built, against
 the 50 cycles allowed) and IR drop at about 1.2 W/mm2 with a 50 um bump
-pitch. The runs named below are testbench runs (``+test=NAME``).
+pitch. The runs named below are testbench runs (``+test=NAME``). Each of
+them passed on the RTL of run r02 against the reference model's expected
+records. The gate-level runs and the routed runs named here have not been
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +49,8 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
      - serious
      - Every clock gate is held open while its domain is in reset, and the
        gate's cycle is counted in the minimum reset length.
-     - run resets, signoff gatesim from random and all-ones starts
+     - run resets; signoff gatesim from random and all-ones starts (not
+       run yet)
    * - R4
      - A register read is taken, then ``rst_core_n`` asserts before the
        core answers. Both sides drop it and ``reg_ack`` never rises.
@@ -114,8 +118,7 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
        and the mark is lost. A later own order at that price is published as
        live with nothing ahead while the dropped order rests at the exchange.
      - serious
-     - Fixed in the specification and RTL design; the directed test is in
-       run capacity. A freed marked row, or a drop with no row to mark, sets
+     - A freed marked row, or a drop with no row to mark, sets
        ``BOOK_INCOMPLETE``, which every live record reports until software
        clears it.
      - run capacity
@@ -124,8 +127,7 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
        the level after a dropped add, and the engine writes the whole row
        back with the old mark.
      - serious
-     - Fixed in the specification and RTL design; the directed test is in
-       run capacity. Every level-table update is an atomic read-modify-write
+     - Every level-table update is an atomic read-modify-write
        that merges only the writer's fields.
      - run capacity
    * - C3
@@ -133,8 +135,7 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
        free. Both see the same free way, the second overwrites the first, and
        the first order can never be deleted.
      - serious
-     - Fixed in the specification and RTL design; the directed test is in
-       run alias. All map reads and writes are serialised in one dispatch
+     - All map reads and writes are serialised in one dispatch
        window.
      - run alias
    * - C4
@@ -142,8 +143,7 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
        the ports. ``rank_valid`` can stay high while data bits clear, and the
        ready outputs fall at any point in the cycle.
      - serious
-     - Fixed in the specification and RTL design; the directed test is in
-       run resets. Both resets are synchronised in assertion and release,
+     - Both resets are synchronised in assertion and release,
        the resets and ready gates are driven only from the synchroniser, and
        those cycles count in the minimum reset length.
      - run resets
@@ -151,8 +151,7 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
      - A four-probe level hash cannot hold the required 256 live levels. The
        first drop is expected near 117 levels.
      - serious
-     - Fixed in the specification and RTL design; the directed test is in
-       run capacity. A bijective bucket hash with 128 heads in registers and
+     - A bijective bucket hash with 128 heads in registers and
        chains through any free row, with the seven implied key bits left out
        of the row to make room for the next pointer.
      - run capacity
@@ -160,8 +159,7 @@ pitch. The runs named below are testbench runs (``+test=NAME``).
      - A bind that arrives after its order has gone waits for ever, and 64
        such binds use up every slot.
      - serious
-     - Fixed in the specification and RTL design; the directed test is in
-       run basic. A bind with no map entry stays pending, early or late, and
+     - A bind with no map entry stays pending, early or late, and
        order entry must unbind it when its session reports the order filled
        or cancelled.
      - run basic

@@ -323,19 +323,28 @@ clears ``BOOK_INCOMPLETE`` (``CONTROL`` bit 0), and it should do so when the
 book is known to be empty.
 
 The supported book size is the number of live orders, in the level shape of
-the sustained workload, at which no add is dropped. The figures of the last
-row are printed by ``python3 model/map_study.py``.
+the sustained workload, at which no add is dropped. ``python3
+model/map_study.py`` runs the model over 12,000 messages of that workload
+(about 1,000 live orders in 64 levels, the touch moved every 2,000 messages)
+for eight seeds and gives the last three rows.
 
 ===========================  =======  =======  =======  =======
 Engines                      4        5        6        7
 ===========================  =======  =======  =======  =======
 Node SRAMs, SRAMs in total   4, 10    5, 11    6, 12    7, 13
 Nodes (orders held at most)  1020     1275     1530     1785
-Map entries                  2048     2048     2048     2048
 Cycles per message, target   12       9.6      8        6.9
-Supported live orders        measured by model/map_study.py
----------------------------  ----------------------------------
+Busiest engine, worst peak   255      255      232      201
+Dropped adds, 8 seeds        1105     29       0        0
+Supported live orders        below    below    1,000    1,000
+                             1,000    1,000
 ===========================  =======  =======  =======  =======
+
+Four and five engines drop adds at the workload's 1,000 orders, so their
+supported size is smaller. It was not measured further. The same study fills
+the map with random IDs: at 1,000 live orders no insert failed in 168,000,
+at 1,530 one failed in 172,241, and at 1,800 the failure rate was 0.9%. The
+map is therefore not the limit at six engines.
 
 
 Hashes

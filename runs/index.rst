@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack is at
+the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode, from the flow's own
+report with estimated parasitics and ideal clocks. Area is standard-cell area
+without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - detailed placement
+     - -234.4
+     - -362.5
+     - -5.4
+     - not routed
+     - not run
+     - 14,479
+     - ``r01_trial_placement.rst``
+   * - r02
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r02_bench_integration.rst``
