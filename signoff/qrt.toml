@@ -72,3 +72,9 @@ reason = "read data is held from before the acknowledge toggle flips until the n
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "no register holds more than eight bits, so reg_wdata[31:8] is ignored as the register map states"
+
+# The four-state reset check must see an unknown control output when a reset is lost
+[[fault]]
+patch = "tests/faults/rank_valid_no_reset.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"
