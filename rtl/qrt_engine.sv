@@ -141,6 +141,7 @@ module qrt_engine
   // write, pivot the rotation pivot
   node_t cur;
   logic [7:0] cur_addr;
+  logic cur_at_removed;
   logic cur_valid;
   logic walk_inflight;
   node_t wb;
@@ -260,25 +261,35 @@ module qrt_engine
   logic [7:0] step_pivot;
   node_t step_new;
 
-  // Two adders serve every step: sum = base + addend.shares + addend.qty, difference = base - subtrahend
+  // Separate adders for the path step and for rotations. We keep the state decode and the
+  // removed-node compare out of the 32-bit carry chains, so the compare is registered with every
+  // load of cur (cur_at_removed) and the rotation operands follow flags set one state ahead.
+  logic [COUNT_W-1:0] rank_count_next;
+  logic [SHARES_W-1:0] rank_shares_next;
+  logic [COUNT_W-1:0] step_count;
+  logic [SHARES_W-1:0] step_shares;
+  logic [QTY_W-1:0] reduced_qty;
+  logic split_phase;
+  logic outer_phase;
+  logic sum_from_pivot;
+  logic diff_from_cur;
   logic [COUNT_W-1:0] sum_count_base;
   logic [SHARES_W-1:0] sum_shares_base;
   logic [COUNT_W-1:0] sum_count_add;
   logic [SHARES_W-1:0] sum_shares_add;
   logic [QTY_W-1:0] sum_qty_add;
-  logic [COUNT_W-1:0] sum_count;
-  logic [SHARES_W-1:0] sum_shares;
   logic [COUNT_W-1:0] diff_count_base;
   logic [SHARES_W-1:0] diff_shares_base;
   logic [COUNT_W-1:0] diff_count_sub;
   logic [SHARES_W-1:0] diff_shares_sub;
   logic [QTY_W-1:0] diff_qty_sub;
-  logic diff_one;
+  logic [COUNT_W-1:0] sum_count;
+  logic [SHARES_W-1:0] sum_shares;
   logic [COUNT_W-1:0] diff_count;
   logic [SHARES_W-1:0] diff_shares;
 
   always_comb begin
-    at_removed = xpos_pending & (cur_addr == x_addr);
+    at_removed = xpos_pending & cur_at_removed;
     step_word = cur;
     if (at_removed) begin
       step_word.id = succ_id;
@@ -287,68 +298,32 @@ module qrt_engine
     step_addr = at_removed ? succ_addr : cur_addr;
   end
 
+  // Path step
   always_comb begin
-    case (state)
-      S_ROTATE: begin
-        sum_count_base = pivot.count;
-        sum_shares_base = pivot.shares;
-        sum_count_add = wb.count;
-        sum_shares_add = wb.shares;
-        sum_qty_add = wb.qty;
-      end
-      S_DOUBLE_SPLIT: begin
-        sum_count_base = cur.count;
-        sum_shares_base = cur.shares;
-        sum_count_add = rotate_left ? wb.count : pivot.count;
-        sum_shares_add = rotate_left ? wb.shares : pivot.shares;
-        sum_qty_add = rotate_left ? wb.qty : pivot.qty;
-      end
-      default: begin
-        sum_count_base = rank_count;
-        sum_shares_base = rank_shares;
-        sum_count_add = step_word.count;
-        sum_shares_add = step_word.shares;
-        sum_qty_add = step_word.qty;
-      end
-    endcase
-    sum_count = sum_count_base + sum_count_add + 8'd1;
-    sum_shares = sum_shares_base + sum_shares_add + SHARES_W'(sum_qty_add);
+    rank_count_next = rank_count + cur.count + 8'd1;
+    rank_shares_next = rank_shares + cur.shares + SHARES_W'(step_word.qty);
+    step_count = cur.count - COUNT_W'(count_dc);
+    step_shares = cur.shares - SHARES_W'(count_dq);
+    reduced_qty = cur.qty - command.qty;
   end
 
+  // Rotations
   always_comb begin
-    diff_one = 1'b1;
-    case (state)
-      S_CHECK: begin
-        diff_count_base = cur.count;
-        diff_shares_base = SHARES_W'(cur.qty);
-        diff_count_sub = 8'd0;
-        diff_shares_sub = 32'd0;
-        diff_qty_sub = command.qty;
-      end
-      S_ROTATE, S_DOUBLE_OUTER: begin
-        diff_count_base = wb.count;
-        diff_shares_base = wb.shares;
-        diff_count_sub = (state == S_ROTATE) ? pivot.count : cur.count;
-        diff_shares_sub = (state == S_ROTATE) ? pivot.shares : cur.shares;
-        diff_qty_sub = (state == S_ROTATE) ? pivot.qty : cur.qty;
-      end
-      S_DOUBLE_SPLIT: begin
-        diff_count_base = pivot.count;
-        diff_shares_base = pivot.shares;
-        diff_count_sub = cur.count;
-        diff_shares_sub = cur.shares;
-        diff_qty_sub = cur.qty;
-      end
-      default: begin
-        diff_count_base = step_word.count;
-        diff_shares_base = step_word.shares;
-        diff_count_sub = 8'd0;
-        diff_shares_sub = 32'd0;
-        diff_qty_sub = count_dq;
-        diff_one = count_dc;
-      end
-    endcase
-    diff_count = diff_count_base - diff_count_sub - COUNT_W'(diff_one);
+    sum_from_pivot = split_phase & ~rotate_left;
+    diff_from_cur = split_phase | outer_phase;
+    sum_count_base = split_phase ? cur.count : pivot.count;
+    sum_shares_base = split_phase ? cur.shares : pivot.shares;
+    sum_count_add = sum_from_pivot ? pivot.count : wb.count;
+    sum_shares_add = sum_from_pivot ? pivot.shares : wb.shares;
+    sum_qty_add = sum_from_pivot ? pivot.qty : wb.qty;
+    diff_count_base = split_phase ? pivot.count : wb.count;
+    diff_shares_base = split_phase ? pivot.shares : wb.shares;
+    diff_count_sub = diff_from_cur ? cur.count : pivot.count;
+    diff_shares_sub = diff_from_cur ? cur.shares : pivot.shares;
+    diff_qty_sub = diff_from_cur ? cur.qty : pivot.qty;
+    sum_count = sum_count_base + sum_count_add + 8'd1;
+    sum_shares = sum_shares_base + sum_shares_add + SHARES_W'(sum_qty_add);
+    diff_count = diff_count_base - diff_count_sub - 8'd1;
     diff_shares = diff_shares_base - diff_shares_sub - SHARES_W'(diff_qty_sub);
   end
 
@@ -369,8 +344,8 @@ module qrt_engine
       step_new.parent = succ_addr;
     end
     if (count_changed) begin
-      step_new.count = diff_count;
-      step_new.shares = diff_shares;
+      step_new.count = step_count;
+      step_new.shares = step_shares;
     end
 
     // Balance after the child subtree grew (add) or shrank (removal)
@@ -512,7 +487,7 @@ module qrt_engine
 
   always_comb begin
     reduced_word = cur;
-    reduced_word.qty = diff_shares[QTY_W-1:0];
+    reduced_word.qty = reduced_qty;
   end
 
   // Finish: level write-back, event and notice
@@ -853,9 +828,13 @@ module qrt_engine
       write_granted <= 1'b0;
       removal <= 1'b0;
       found <= 1'b0;
+      split_phase <= 1'b0;
+      outer_phase <= 1'b0;
     end else begin
       not_found_pulse <= 1'b0;
       address_q <= ram_address;
+      split_phase <= state == S_INNER;
+      outer_phase <= state == S_DOUBLE_SPLIT;
 
       case (state)
         S_SWEEP: begin
@@ -932,6 +911,7 @@ module qrt_engine
         S_ADD_TAIL: begin
           cur <= read_word;
           cur_addr <= address_q;
+          cur_at_removed <= address_q == x_addr;
           state <= S_UPDATE;
         end
 
@@ -968,12 +948,13 @@ module qrt_engine
               end else begin
                 cur <= read_word;
                 cur_addr <= address_q;
+                cur_at_removed <= address_q == x_addr;
                 cur_valid <= 1'b1;
                 walk_inflight <= 1'b1;
                 state <= S_WALK;
               end
             end else if (partial) begin
-              event_qty <= diff_shares[QTY_W-1:0];
+              event_qty <= reduced_qty;
               event_delta <= command.qty;
               wb <= reduced_word;
               wb_addr <= x_addr;
@@ -1053,6 +1034,7 @@ module qrt_engine
           end else begin
             cur <= read_word;
             cur_addr <= address_q;
+            cur_at_removed <= address_q == x_addr;
             cur_valid <= 1'b1;
           end
         end
@@ -1088,6 +1070,7 @@ module qrt_engine
           if (read_kind == READ_FETCH) begin
             cur <= read_word;
             cur_addr <= address_q;
+            cur_at_removed <= address_q == x_addr;
           end
           if (fix_second) begin
             if (fetch_valid) begin
@@ -1106,8 +1089,8 @@ module qrt_engine
 
         S_UPDATE: begin
           if (rank_active & ~from_left) begin
-            rank_count <= sum_count;
-            rank_shares <= sum_shares;
+            rank_count <= rank_count_next;
+            rank_shares <= rank_shares_next;
           end
           xpos_pending <= xpos_pending & ~at_removed;
           if (at_removed) begin
@@ -1147,6 +1130,7 @@ module qrt_engine
         S_ADVANCE: begin
           cur <= read_word;
           cur_addr <= address_q;
+          cur_at_removed <= address_q == x_addr;
           if (walk_next) begin
             cur_valid <= 1'b1;
             walk_inflight <= 1'b0;
@@ -1163,8 +1147,8 @@ module qrt_engine
         S_WALK: begin
           if (cur_valid) begin
             if (cur.right == orig_child) begin
-              rank_count <= sum_count;
-              rank_shares <= sum_shares;
+              rank_count <= rank_count_next;
+              rank_shares <= rank_shares_next;
             end
             orig_child <= cur_addr;
           end
@@ -1180,6 +1164,7 @@ module qrt_engine
           end else if (walk_inflight) begin
             cur <= read_word;
             cur_addr <= address_q;
+            cur_at_removed <= address_q == x_addr;
             cur_valid <= 1'b1;
           end else begin
             cur_valid <= 1'b0;
@@ -1225,6 +1210,7 @@ module qrt_engine
         S_INNER: begin
           cur <= read_word;
           cur_addr <= address_q;
+          cur_at_removed <= address_q == x_addr;
           state <= S_DOUBLE_SPLIT;
         end
 
