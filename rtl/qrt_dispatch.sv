@@ -140,6 +140,10 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // Level walk
   logic [LEVEL_W-1:0] walk_row;
   logic row_match;
+  logic row_has_candidate;
+  logic row_room;
+  logic enqueue_room;
+  logic row_candidate_any;
   logic [ENGINE_W-1:0] row_engine;
   logic row_incomplete;
   logic row_next_valid;
@@ -165,7 +169,18 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // Level structure
   logic [127:0] head_valid;
   logic [127:0][LEVEL_W-1:0] head_row;
+  logic [BUCKET_W-1:0] head_index;
+  logic head_read_valid;
+  logic [LEVEL_W-1:0] head_read_row;
+  logic head_write;
+  logic head_write_valid;
+  logic [LEVEL_W-1:0] head_write_row;
   logic [255:0] free_row;
+  logic row_write;
+  logic [LEVEL_W-1:0] row_index;
+  logic node_write;
+  logic [ENGINE_W-1:0] node_engine;
+  logic [NODE_W-1:0] node_index;
   logic [LEVEL_W-1:0] next_free_row;
   logic any_free_row;
 
@@ -312,6 +327,11 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
   end
 
+  // One bitmap write a cycle: an allocation at commit or a node freed by a notice
+  assign node_write = commit_fire || (notice_take && sel_node_free && sel_node != 8'd0);
+  assign node_engine = commit_fire ? dec_engine : sel_engine;
+  assign node_index = commit_fire ? dec_node : sel_node;
+
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -326,12 +346,13 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       if (reset) begin
         free_node[e] <= {{255{1'b1}}, 1'b0};
         free_count[e] <= 8'd255;
-      end else if (commit_fire && dec_engine == ENGINE_W'(e)) begin
-        free_node[e][dec_node] <= 1'b0;
-        free_count[e] <= free_count[e] - 8'd1;
-      end else if (notice_take && sel_node_free && sel_engine == ENGINE_W'(e) && sel_node != 8'd0 && !free_node[e][sel_node]) begin
-        free_node[e][sel_node] <= 1'b1;
-        free_count[e] <= free_count[e] + 8'd1;
+      end else if (node_write && node_engine == ENGINE_W'(e)) begin
+        free_node[e][node_index] <= !commit_fire;
+        if (commit_fire) begin
+          free_count[e] <= free_count[e] - 8'd1;
+        end else begin
+          free_count[e] <= free_count[e] + 8'd1;
+        end
       end
     end
 
@@ -409,8 +430,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   assign notice_take = sweep_done && window_open && notice_pending;
 
   assign check_lookup = state == S_WALK_CHECK && walk_purpose == WALK_LOOKUP;
-  assign check_removal_done = check_lookup && w_removal && (row_match ? (candidate_hits == 8'd0 || room_padded[row_engine]) : !row_next_valid);
-  assign window_open = state == S_IDLE || (state == S_ENQUEUE && room_padded[dec_engine]) || check_removal_done;
+  assign check_removal_done = check_lookup && w_removal && (row_match ? (!row_has_candidate || row_room) : !row_next_valid);
+  assign window_open = state == S_IDLE || (state == S_ENQUEUE && enqueue_room) || check_removal_done;
   assign msg_ready = sweep_done && window_open && !notice_pending && hazard_ok;
   assign msg_take = msg_valid && msg_ready;
 
@@ -470,8 +491,10 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   assign map_clear_engine = sel_engine;
   assign map_clear_node = sel_node;
 
+  // The rows are chosen by the pending notice rather than by the take, which only enables the
+  // read, to keep the window decision off the SRAM address
   always_comb begin
-    if (notice_take) begin
+    if (notice_pending) begin
       map_start_tag = sel_scr[27:8];
       for (int bank = 0; bank < 4; bank++) begin
         map_start_rows[bank] = sel_scr[7:0] ^ map_hash(sel_scr[27:8], bank);
@@ -508,18 +531,18 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   assign filter_engine = state == S_WALK_CHECK ? row_engine : dec_engine;
 
   always_comb begin
-    int taken;
+    logic [2:0] taken;
     for (int way = 0; way < 8; way++) begin
       candidate_hits[way] = map_hit[way] && map_hit_engine[way] == filter_engine;
     end
     cand_valid = '0;
     cand_node = '0;
-    taken = 0;
+    taken = 3'd0;
     for (int way = 0; way < 8; way++) begin
-      if (candidate_hits[way] && taken < 4) begin
-        cand_valid[taken] = 1'b1;
-        cand_node[taken] = map_hit_node[way];
-        taken = taken + 1;
+      if (candidate_hits[way] && !taken[2]) begin
+        cand_valid[taken[1:0]] = 1'b1;
+        cand_node[taken[1:0]] = map_hit_node[way];
+        taken = taken + 3'd1;
       end
     end
   end
@@ -564,7 +587,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   always_comb begin
     push_fire = 1'b0;
     push_engine = dec_engine;
-    if (check_lookup && w_removal && row_match && candidate_hits != 8'd0 && room_padded[row_engine]) begin
+    if (check_lookup && w_removal && row_match && row_has_candidate && row_room) begin
       push_fire = 1'b1;
       push_engine = row_engine;
     end else if (state == S_ENQUEUE && room_padded[dec_engine]) begin
@@ -666,9 +689,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
         level_req.wdata[ROW_VALID] = 1'b1;
         level_req.wdata[ROW_KEY +: KEY_W] = w_key;
         level_req.wdata[ROW_ENGINE +: ENGINE_W] = dec_engine;
-        level_req.wdata[ROW_NEXT_VALID] = head_valid[w_bucket];
-        if (head_valid[w_bucket]) begin
-          level_req.wdata[ROW_NEXT +: LEVEL_W] = head_row[w_bucket];
+        level_req.wdata[ROW_NEXT_VALID] = head_read_valid;
+        if (head_read_valid) begin
+          level_req.wdata[ROW_NEXT +: LEVEL_W] = head_read_row;
         end else begin
           level_req.wdata[ROW_NEXT +: LEVEL_W] = {1'b0, w_bucket};
         end
@@ -722,10 +745,23 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
   end
 
-  // Level row as returned
+  // Level row as returned, with flags for any map hit of the row's engine and for room in its
+  // queue. Only the window pushes into a queue, so room seen here still holds when the removal
+  // is enqueued, and the end of a removal needs no compare or queue lookup.
+  always_comb begin
+    row_candidate_any = 1'b0;
+    for (int way = 0; way < 8; way++) begin
+      if (map_hit[way] && map_hit_engine[way] == level_rsp_row[ROW_ENGINE +: ENGINE_W]) begin
+        row_candidate_any = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == S_WALK_WAIT && level_rsp_valid) begin
       row_match <= level_rsp_row[ROW_VALID] && level_rsp_row[ROW_KEY +: KEY_W] == w_key;
+      row_has_candidate <= row_candidate_any;
+      row_room <= room_padded[level_rsp_row[ROW_ENGINE +: ENGINE_W]];
       row_engine <= level_rsp_row[ROW_ENGINE +: ENGINE_W];
       row_incomplete <= level_rsp_row[ROW_INCOMPLETE];
       row_next_valid <= level_rsp_row[ROW_NEXT_VALID];
@@ -747,7 +783,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // own binds and unbinds wait for the map and slot state, the rest end on entry
   always_comb begin
     entry_state = S_IDLE;
-    if (!msg.own && head_valid[msg.bucket]) begin
+    if (!msg.own && head_read_valid) begin
       entry_state = S_WALK_REQ;
     end else if (!msg.own && msg.kind == MSG_ADD) begin
       entry_state = S_MAP_WAIT;
@@ -801,7 +837,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
                 end else begin
                   state <= map_direct_ok ? S_ADD_COMMIT : S_SEARCH;
                 end
-              end else if (row_match && candidate_hits != 8'd0 && !room_padded[row_engine]) begin
+              end else if (row_match && row_has_candidate && !row_room) begin
                 state <= S_ENQUEUE;
               end else if (notice_take) begin
                 state <= notice_state;
@@ -913,7 +949,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
           end
         end
         S_UNLINK_HEAD: begin
-          if (head_valid[empty_bucket] && !head_is_empty) begin
+          if (head_read_valid && !head_is_empty) begin
             state <= S_WALK_REQ;
             walk_purpose <= WALK_FIND_PREVIOUS;
           end else begin
@@ -938,19 +974,19 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // Walk row
   always_ff @(posedge clk) begin
     if (msg_take) begin
-      walk_row <= head_row[msg.bucket];
+      walk_row <= head_read_row;
     end else if (notice_take) begin
       walk_row <= sel_level;
     end else if (state == S_WALK_CHECK && row_next_valid) begin
       walk_row <= row_next;
     end else if (state == S_UNLINK_HEAD) begin
-      walk_row <= head_row[empty_bucket];
+      walk_row <= head_read_row;
     end
   end
 
   // Level that is being freed. The last row of a chain keeps its bucket in the next field, so
   // the chain of a freed row is found without a bucket table.
-  assign head_is_empty = head_valid[empty_bucket] && head_row[empty_bucket] == notice_level;
+  assign head_is_empty = head_read_valid && head_read_row == notice_level;
 
   always_ff @(posedge clk) begin
     if (state == S_WALK_CHECK && walk_purpose == WALK_READ_EMPTY) begin
@@ -992,6 +1028,18 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
   end
 
+  // Room of the queue that a bind or unbind goes to, seen when it is decided, so the window can
+  // take the next message on the edge of the push
+  always_ff @(posedge clk) begin
+    if (state == S_BIND_DECIDE) begin
+      enqueue_room <= room_padded[order_hit_engine];
+    end else if (state == S_UNBIND_DECIDE) begin
+      enqueue_room <= room_padded[slot_now.engine];
+    end else if (state != S_ENQUEUE) begin
+      enqueue_room <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == S_BIND_DECIDE || state == S_SEARCH) begin
       direct_kind <= DIRECT_REJECT;
@@ -1003,28 +1051,53 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // ---------------------------------------------------------------------------------------------
   // Level rows, bucket heads and counters
 
+  // Bucket heads have one read and one write port. The read index follows the step that needs
+  // it: the waiting message on entry, the new level's bucket at commit, the freed row's bucket
+  // while it is unlinked.
+  always_comb begin
+    head_index = msg.bucket;
+    if (state == S_ADD_COMMIT) begin
+      head_index = w_bucket;
+    end else if (state == S_UNLINK_HEAD) begin
+      head_index = empty_bucket;
+    end
+  end
+
+  assign head_read_valid = head_valid[head_index];
+  assign head_read_row = head_row[head_index];
+  assign head_write = (commit_fire && dec_new) || (state == S_UNLINK_HEAD && head_is_empty);
+  assign head_write_valid = state == S_ADD_COMMIT || empty_next_valid;
+  assign head_write_row = state == S_ADD_COMMIT ? dec_level : empty_next;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= '0;
-      free_row <= '1;
-      live_levels <= '0;
-    end else if (commit_fire && dec_new) begin
-      head_valid[w_bucket] <= 1'b1;
-      free_row[dec_level] <= 1'b0;
-      live_levels <= live_levels + 9'd1;
-    end else if (state == S_UNLINK_HEAD && head_is_empty) begin
-      head_valid[empty_bucket] <= empty_next_valid;
-    end else if (state == S_FREE) begin
-      free_row[notice_level] <= 1'b1;
-      live_levels <= live_levels - 9'd1;
+    end else if (head_write) begin
+      head_valid[head_index] <= head_write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_fire && dec_new) begin
-      head_row[w_bucket] <= dec_level;
-    end else if (state == S_UNLINK_HEAD && head_is_empty) begin
-      head_row[empty_bucket] <= empty_next;
+    if (head_write) begin
+      head_row[head_index] <= head_write_row;
+    end
+  end
+
+  // Free rows and the live count
+  assign row_write = (commit_fire && dec_new) || state == S_FREE;
+  assign row_index = state == S_FREE ? notice_level : dec_level;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_row <= '1;
+      live_levels <= '0;
+    end else if (row_write) begin
+      free_row[row_index] <= state == S_FREE;
+      if (state == S_FREE) begin
+        live_levels <= live_levels - 9'd1;
+      end else begin
+        live_levels <= live_levels + 9'd1;
+      end
     end
   end
 
@@ -1061,7 +1134,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       level_drop <= add_decide && !add_level_ok;
       node_drop <= add_decide && add_level_ok && !add_node_ok;
       map_drop <= state == S_SEARCH && map_search_done && !map_search_found && w_add;
-      not_found <= (msg_take && !msg.own && msg.kind != MSG_ADD && !head_valid[msg.bucket]) || (check_lookup && w_removal && (row_match ? candidate_hits == 8'd0 : !row_next_valid));
+      not_found <= (msg_take && !msg.own && msg.kind != MSG_ADD && !head_read_valid) || (check_lookup && w_removal && (row_match ? !row_has_candidate : !row_next_valid));
     end
   end
 

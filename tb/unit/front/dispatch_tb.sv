@@ -509,6 +509,13 @@ module dispatch_tb;
         d.slot = m.slot;
         d.seq = m.seq;
         expected_directs.push_back(d);
+        begin
+          claim_t c;
+          c = '0;
+          c.slot = m.slot;
+          c.state = SLOT_FREE;
+          expected_claims.push_back(c);
+        end
         if (s.state == SLOT_PENDING) begin
           model_clear(slot_scr[m.slot][27:0], OWN_ENGINE, {2'b00, m.slot});
         end
@@ -590,6 +597,19 @@ module dispatch_tb;
     end
   endtask
 
+  // S matters only when it is stored, and the engine only when it is valid
+  function automatic logic same_claim(input claim_t a, input claim_t b);
+    if (!b.store_scr) begin
+      a.scr = '0;
+      b.scr = '0;
+    end
+    if (!b.engine_valid) begin
+      a.engine = '0;
+      b.engine = '0;
+    end
+    return a == b;
+  endfunction
+
   function automatic string show(input cmd_t c);
     return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h own %b slot %0d", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.own_valid, c.slot);
   endfunction
@@ -624,25 +644,6 @@ module dispatch_tb;
   end
 
   always @(negedge clk) begin
-    // Claims
-    if (seen_claim) begin
-      if (expected_claims.size() == 0) begin
-        $display("ERROR cycle %0d unexpected claim %p", cycle, seen_claim_data);
-        errors++;
-      end else begin
-        if (seen_claim_data != expected_claims[0]) begin
-          $display("ERROR cycle %0d claim %p expected %p", cycle, seen_claim_data, expected_claims[0]);
-          errors++;
-        end
-        void'(expected_claims.pop_front());
-      end
-      slot[seen_claim_data.slot].state = seen_claim_data.state;
-      slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
-      slot[seen_claim_data.slot].engine = seen_claim_data.engine;
-      if (seen_claim_data.store_scr) begin
-        slot_scr[seen_claim_data.slot] = seen_claim_data.scr;
-      end
-    end
     // Direct requests
     if (seen_direct) begin
       if (expected_directs.size() == 0) begin
@@ -664,6 +665,25 @@ module dispatch_tb;
         end
         slot[seen_direct_data.slot].state = SLOT_FREE;
         slot[seen_direct_data.slot].engine_valid = 1'b0;
+      end
+    end
+    // Claims
+    if (seen_claim) begin
+      if (expected_claims.size() == 0) begin
+        $display("ERROR cycle %0d unexpected claim %p", cycle, seen_claim_data);
+        errors++;
+      end else begin
+        if (!same_claim(seen_claim_data, expected_claims[0])) begin
+          $display("ERROR cycle %0d claim %p expected %p", cycle, seen_claim_data, expected_claims[0]);
+          errors++;
+        end
+        void'(expected_claims.pop_front());
+      end
+      slot[seen_claim_data.slot].state = seen_claim_data.state;
+      slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
+      slot[seen_claim_data.slot].engine = seen_claim_data.engine;
+      if (seen_claim_data.store_scr) begin
+        slot_scr[seen_claim_data.slot] = seen_claim_data.scr;
       end
     end
     if (seen_own_taken) begin
@@ -1262,7 +1282,7 @@ module dispatch_tb;
     $finish;
   end
 
-  // Message rate while the queues drain freely
+  // Timeout
   initial begin
     #50000000;
     $display("FAIL dispatch_tb: timeout at cycle %0d", cycle);
