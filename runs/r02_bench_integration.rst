@@ -1,6 +1,6 @@
-===============================
+================================
 r02: first runs of the testbench
-===============================
+================================
 
 The ten testbench runs (``+test=NAME``) were first run against the whole
 RTL with the model's cases. Three runs passed and seven stopped with a
@@ -55,5 +55,19 @@ rank_latency           not printed          56 cycles (limit 96)
 msg_cycles x engines   not printed          7.14 x 6 = 42.84 (limit 48)
 =====================  ===================  =======================
 
-The surviving mutants are listed in ``signoff/pending`` with the tests that
-should catch them. Not run: coverage and the gate-level runs.
+The mutant check passes its bars, but six mutants survive, on the RTL of
+commit "Dispatch: one free-node bitmap write a cycle" as well. Each still
+needs a better test:
+
+=====  ==============================================================  ==========================================
+Draw   Mutant                                                          Test that should catch it
+=====  ==============================================================  ==========================================
+12     own table level-request queue, write pointer bit 1 stuck at 1   more than two level requests queued
+19     ``core_ready`` without the engines' sweep                       none found yet: every sweep ends together
+22     engine ``split_a_node`` bit 5 stuck at 0                        a double rotation with a high node number
+90     own table notice queue, count bit 2 stuck at 0                  four own notices queued at once
+91     engine ``candidate_any`` stuck at 1                             a removal whose candidates all miss
+103    engine ``confirm_match`` case stuck at 1                        a confirm that fails on one candidate
+=====  ==============================================================  ==========================================
+
+Not run: coverage and the gate-level runs.
