@@ -37,3 +37,12 @@ without the SRAMs.
      - n/a
      - n/a
      - ``r02_bench_integration.rst``
+   * - r03
+     - detailed placement
+     - -13.9
+     - -0.62
+     - -4.3
+     - not routed
+     - not run
+     - 14,321
+     - ``r03_placement_after_engine_split.rst``

@@ -9,32 +9,34 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Placed trial netlist, run r01](runs/images/r01_place.png)
+![Placed trial netlist, run r03](runs/images/r03_place.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model. The trial netlist is placed
-at 1.111 ns but misses setup by 234 ps, and nothing has been routed yet. The
+at 1.111 ns and misses setup by 13.9 ps with estimated wires. Nothing has
+been routed yet. The
 RTL is not frozen, so the outline is not fixed yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.14 = 42.84 | `workload` bench run, r02 | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | `latency` bench run, r02 | met in RTL simulation |
-| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r02 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors | signoff `mutants`, r02 | met, survivors open |
-| Setup at SS, 1.111 ns | slack at least 0 | WNS -234.4 ps, TNS -362.5 ns (placed, estimated wires) | r01 | open |
-| Hold at SS and FF | slack at least 0 | -5.4 ps with ideal clocks | r01 | open, no clock tree yet |
-| Cells | about 48,000, at most 96,000 without buffers | 117,545 (105,891 without buffers) | r01 synthesis | open |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | `workload` bench run, r03 commit | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | `latency` bench run, r03 commit | met in RTL simulation |
+| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r03 commit | met |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors | signoff `mutants`, r03 commit | met, survivors listed in r02 |
+| Setup at SS, 1.111 ns | slack at least 0 | WNS -13.9 ps, TNS -0.62 ns (placed, estimated wires) | r03 | open |
+| Hold at SS and FF | slack at least 0 | -4.3 ps with ideal clocks | r03 | open, no clock tree yet |
+| Cells | about 48,000, at most 96,000 without buffers | 113,883 (102,485 without buffers) | r03 synthesis | open |
 | SLVT share of cells | at most 32% | 2.5% | r01 | met so far, not routed |
-| Outline, 3:2 at 54% utilisation | fixed at RTL freeze | 291.6 x 194.4 um, 54.0% | r01 | not fixed yet |
+| Outline, 3:2 at 54% utilisation | fixed at RTL freeze | 288.36 x 192.24 um, 54.3% | r03 | not fixed yet |
 | Max transition | 200 ps | not measured | | open |
 | Static IR drop per rail | at most 3% | not run | | open |
 | Hold buffers | under 8% of cell area | not run | | open |
 | Routing, DRC, LVS, B0 ECO | pass | not run | | open |
 
-The runs are described in `runs/`. Every open sign-off item stands in
+The runs are described in `runs/`; "r03 commit" means the RTL that run r03
+placed. Every open sign-off item stands in
 `signoff/pending` with its figure.
 
 ## Test command
@@ -47,7 +49,7 @@ This runs the model's unit tests, checks that the committed test cases equal
 the generator's output, runs `signoff run signoff/qrt.toml --only lock,design,bench`
 and the mutant check, the four-state reset simulation, the flow through
 placement, the floorplan and scan check and `signoff run --early` on the
-placed database. It takes about an hour and a quarter, most of it in the flow.
+placed database. It takes about an hour, most of it in global placement and timing repair.
 CI calls it from `.ci/run`.
 
 Other targets: `make cases` writes the test cases again, `make bench` and
