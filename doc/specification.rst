@@ -436,6 +436,12 @@ row with one way free would both read the row, both pick the same way, and
 the second would overwrite the first, whose order could then never be
 deleted.
 
+Each engine hands its notice to a one-entry holding register between the
+engine and dispatch and then takes its next command. Dispatch takes notices
+only between messages, and a message can wait for room in that same
+engine's queue, so an engine that held its own notice until dispatch took it
+would wait for ever. The hazard check below also sees the held notice.
+
 A message also waits while any queued or running reduce, execute or delete,
 or any pending map clear, has the same S[27:0]. This keeps an add followed at
 once by a delete, a bind during an add, and a delete followed by an add of the
@@ -460,7 +466,8 @@ For each kind of message, dispatch does the following:
 * An unbind goes through the slot's engine queue when the slot has an engine
   (pending after an add claimed it, binding or bound), so that it stays in
   order with that slot's earlier commands. Otherwise the own table answers it
-  directly and clears any pending entry.
+  directly and clears any pending entry. Dispatch frees the slot in the
+  unbind's own window, so a later add of the same ID never binds it again.
 
 A level-empty notice frees the row only if no queued or running command names
 the level. The row is unlinked from its chain (a walk finds its predecessor)
