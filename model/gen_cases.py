@@ -9,13 +9,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from avl_tree import AvlTree, deepest, tall_tree_recipe, worst_removal  # noqa: E402
+from avl_tree import AvlTree, balance, deepest, tall_tree_recipe, worst_removal  # noqa: E402
 from qrt_model import (  # noqa: E402
     ADD, BIND, DELETE, EXECUTE, INCOMPLETE, LIVE, PENDING, REDUCE, UNBIND,
     BOUND, FREE, QrtModel, REG_CONTROL, REG_ENGINE_FREE, REG_FEED_COUNT, REG_ID,
     REG_LEVEL_DROPS, REG_LIVE_LEVELS, REG_MAP_DROPS, REG_NODE_DROPS, REG_NODE_RESERVE,
     REG_NOT_FOUND, REG_OWN_COUNT, REG_RECORD_COUNT, REG_STATUS, feed_word, level_bucket,
-    map_fold, map_rows, own_word, scramble, unscramble)
+    map_fold, map_rows, map_tag, own_word, scramble, unscramble)
 
 RUNS = ("basic", "capacity", "alias", "hazards", "backpressure", "resets", "latency",
         "workload", "registers", "random")
@@ -444,8 +444,87 @@ def case_basic(engines):
     case.comment("Counters and levels")
     case.read_counters()
     case.read_engines()
+    engine_tree_shapes(case, ids)
     return case
 
+
+# Appends of keys 0 to 33, then these deletes (d) and appends (a). The last delete rotates twice
+# at key 33, and key 31, the 32nd order and so node 32 of a fresh engine, changes parent.
+SPLIT_RECIPE = "d28 a34 d27 d13 a35 a36 d20 d19 d0 d15 d32 d23 d24 a37 d22 d2 d34"
+SPLIT_KEY = 31
+
+
+class SplitTree(AvlTree):
+    """AVL tree that notes the node whose parent a double rotation changes on the outer side."""
+
+    def __init__(self):
+        super().__init__()
+        self.splits = []
+
+    def _rebalance(self, node):
+        if balance(node) < -1 and balance(node.right) > 0 and node.right.left.left is not None:
+            self.splits.append(node.right.left.left.key)
+        if balance(node) > 1 and balance(node.left) < 0 and node.left.right.right is not None:
+            self.splits.append(node.left.right.right.key)
+        return super()._rebalance(node)
+
+
+def engine_tree_shapes(case, ids):
+    """The same tree shapes in every engine, each checked by binds that walk to the root."""
+    model = case.model
+    engines = model.engines
+    case.reset("core", 50)
+
+    tree = SplitTree()
+    for key in range(34):
+        tree.append(key)
+    for step in SPLIT_RECIPE.split():
+        if step[0] == "a":
+            tree.append(int(step[1:]))
+        else:
+            tree.splits = []
+            tree.remove(int(step[1:]))
+    assert tree.splits == [SPLIT_KEY]
+
+    case.comment("One level per engine, each built by the same appends and deletes. The last\n"
+                 "delete rotates twice, and the parent of node 32 moves to the outer node")
+    orders = [[ids.fresh() for _ in range(38)] for _ in range(engines)]
+    for engine in range(engines):
+        case.add(orders[engine][0], ASK, 6000 + engine, 100)
+        assert model.orders[orders[engine][0]].engine == engine
+    for engine in range(engines):
+        for key in range(1, 34):
+            case.add(orders[engine][key], ASK, 6000 + engine, 100 + key)
+        assert model.orders[orders[engine][SPLIT_KEY]].node == 32
+        for step in SPLIT_RECIPE.split():
+            order_id = orders[engine][int(step[1:])]
+            if step[0] == "a":
+                case.add(order_id, ASK, 6000 + engine, 100 + int(step[1:]))
+            else:
+                case.delete(order_id)
+
+    case.comment("Bind and unbind every order of each level: each bind walks from its node to the root")
+    for engine in range(engines):
+        for order in list(model.level(ASK, 6000 + engine).orders):
+            case.bind(engine, order.id)
+            case.unbind(engine)
+
+    case.comment("Tail removal in every engine, where the tail's parent holds the same S[63:28].\n"
+                 "The engine must take the parent from the removed node, not from a later read")
+    high = ids.rng.getrandbits(36) << 28
+    for engine in range(engines):
+        first = ids.from_scr(high | ids.rng.getrandbits(28))
+        second = ids.from_scr(high | ids.rng.getrandbits(28))
+        after = ids.fresh()
+        case.add(first, BID, 6100 + engine, 10 + engine)
+        assert model.orders[first].engine == engine
+        case.add(second, BID, 6100 + engine, 20)
+        case.bind(10 + engine, after)
+        case.delete(second)
+        case.add(after, BID, 6100 + engine, 30)
+        case.add(ids.fresh(), BID, 6100 + engine, 40)
+        case.delete(first)
+    case.read_counters()
 
 # Capacity
 
@@ -561,7 +640,56 @@ def case_capacity(engines):
     case.add(ids.fresh(), BID, bid_prices[0], 4)
     case.read_counters()
     case.read_engines()
+    bucket_chain_and_busy_marks(case, ids)
     return case
+
+
+def bucket_chain_and_busy_marks(case, ids):
+    """Node drops among engine write-backs, and freeing the head of a three-row bucket chain."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("Engine 0 full at level X. Adds at X are dropped and mark X while engines 1 to 5\n"
+                 "write back the tails of their own adds through the same port. The add and the\n"
+                 "drop are 0 to 23 cycles apart, so that the two meet in every phase")
+    full = [ids.fresh() for _ in range(model.free_count(0))]
+    for order_id in full:
+        case.add(order_id, ASK, 7000, 5)
+    assert model.free_count(0) == 0
+    for engine in range(1, model.engines):
+        order_id = ids.fresh()
+        case.add(order_id, ASK, 7000 + engine, 5)
+        assert model.orders[order_id].engine == engine
+        case.bind(engine, order_id)
+    case.bind(0, full[0])
+    case.drain()
+    for step in range(24):
+        case.add(ids.fresh(), ASK, 7001 + step % (model.engines - 1), 7)
+        case.idle(step)
+        case.add(ids.fresh(), ASK, 7000, 6)
+        assert model.last.drop == "node"
+        case.idle(24)
+    case.read(REG_NODE_DROPS)
+    case.execute(full[0], 1)
+
+    case.comment("Bids A, B and C share bucket 0x15 and are chained C, B, A. Freeing C walks to\n"
+                 "the end of the chain for its bucket, then a new level D goes in front of B")
+    prices = [(column << 7) | (column ^ 0x15) for column in range(1, 5)]
+    assert len({level_bucket(BID, price) for price in prices}) == 1
+    first = [ids.fresh() for _ in prices]
+    for order_id, price in zip(first[:3], prices[:3]):
+        case.add(order_id, BID, price, 10)
+    case.bind(10, first[0])
+    case.delete(first[2])
+    case.read(REG_LIVE_LEVELS)
+    case.add(first[3], BID, prices[3], 10)
+    case.bind(11, first[3])
+    case.delete(first[1])
+    case.add(ids.fresh(), BID, prices[0], 20)
+    case.add(ids.fresh(), BID, prices[2], 20)
+    case.add(ids.fresh(), BID, prices[3], 20)
+    case.execute(first[0], 1)
+    case.read(REG_LIVE_LEVELS)
+    case.read_counters()
 
 
 # Alias
@@ -675,7 +803,78 @@ def case_alias(engines):
     case.execute(members[6], 1)
     case.execute(members[7], 1)
     case.read_counters()
+    third_candidate(case, ids)
+    pending_bind_moves(case, ids)
     return case
+
+
+def third_candidate(case, ids):
+    """Three live orders with one S[27:0] at a level: the engine confirms the third candidate."""
+    model = case.model
+    case.comment("Three orders whose scrambled IDs differ only in S bits 29:28, at one level")
+    base = ids.rng.getrandbits(64) & ~(3 << 28)
+    triple = [ids.from_scr(base | (step << 28)) for step in range(3)]
+    watch = ids.fresh()
+    case.add(watch, ASK, 4500, 1)
+    case.bind(12, watch)
+    for index, order_id in enumerate(triple):
+        case.add(order_id, ASK, 4500, 10 * (index + 1))
+    assert len(model.map.lookup(scramble(triple[2]))) == 3
+    case.execute(triple[2], 5)
+    case.bind(13, triple[2])
+    case.reduce(triple[1], 5)
+    case.delete(triple[2])
+    case.delete(triple[0])
+    case.delete(triple[1])
+
+
+def pending_bind_moves(case, ids):
+    """A pending bind that needs a move of a way-1 resident, then an add dropped at a new level."""
+    model = case.model
+    case.comment("The rows of group H are filled so that bank 0 way 0 holds an H order, which cannot\n"
+                 "move, and bank 0 way 1 holds order M, whose other three rows keep one free way each\n"
+                 "beside an order of M's own group. The adds follow the map's least loaded row")
+    low = ids.rng.getrandbits(8)
+    group = [ids.group_member(low, 0x96) for _ in range(9)]
+    rows = map_rows(scramble(group[0]))
+    movable = ids.sharing_bank0(rows)
+    movable_scr = scramble(movable)
+    neighbours = [ids.group_member(movable_scr & 0xFF, map_fold(map_tag(movable_scr))) for _ in range(3)]
+    lows = {scramble(order_id) & 0xFFFFFFF for order_id in group + neighbours + [movable]}
+    assert len(lows) == 13
+    watch = ids.fresh()
+    case.add(watch, BID, 4600, 1)
+    case.bind(14, watch)
+    case.add(group[0], BID, 4600, 2)
+    for order_id in neighbours:
+        case.add(order_id, BID, 4600, 3)
+    for order_id in group[1:4]:
+        case.add(order_id, BID, 4600, 4)
+    case.add(movable, BID, 4600, 5)
+    for order_id in group[4:7]:
+        case.add(order_id, BID, 4600, 6)
+    assert model.map.free_ways(scramble(group[7])) == 0
+    assert model.map.lookup(movable_scr) == [(0, 1, model.orders[movable].engine, model.orders[movable].node)]
+
+    case.comment("Pending bind of an H ID: M moves to bank 1, the pending entry takes bank 0 way 1")
+    case.bind(15, group[7])
+    assert model.map.lookup(movable_scr)[0][0] == 1
+    case.execute(movable, 1)
+
+    case.comment("The rows are full again and no resident can move: an add at a new level is dropped\n"
+                 "and sets BOOK_INCOMPLETE, and records say incomplete from then on")
+    case.add(group[8], BID, 4601, 7)
+    assert model.last.drop == "map"
+    case.read(REG_MAP_DROPS)
+    case.read(REG_STATUS)
+    case.reduce(watch, 0)
+
+    case.comment("A delete frees a way, and the add of the pending ID binds slot 15")
+    case.delete(group[0])
+    case.drain()
+    case.add(group[7], BID, 4600, 8)
+    case.delete(movable)
+    case.read(REG_LIVE_LEVELS)
 
 
 # Hazards
@@ -797,7 +996,60 @@ def case_hazards(engines):
     case.delete(lone)
     case.add(ids.fresh(), ASK, 2100, 6)
     case.read_counters()
+    pending_clears_queued(case, ids)
     return case
+
+
+def pending_clears_queued(case, ids):
+    """Four pending-entry clears wait in the own table while dispatch waits for engine room."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("Level B in engine 0 with 40 own orders, so that each message there keeps the\n"
+                 "own table busy for about 120 cycles, and one level in each of engines 1 to 4")
+    busy = [ids.fresh() for _ in range(48)]
+    for order_id in busy:
+        case.add(order_id, BID, 2200, 10)
+    for slot in range(40):
+        case.bind(slot, busy[slot])
+    for engine in range(1, 5):
+        order_id = ids.fresh()
+        case.add(order_id, ASK, 2300 + engine, 20)
+        assert model.orders[order_id].engine == engine
+
+    case.comment("Four pending binds whose IDs share all four map rows (one S[7:0] and one fold)")
+    low = ids.rng.getrandbits(8)
+    pending = [ids.group_member(low, 0x5A) for _ in range(4)]
+    for index, order_id in enumerate(pending):
+        case.bind(60 + index, order_id)
+    case.drain()
+
+    case.comment("A reduce at B starts the long own-table job. The adds of the pending IDs, offered\n"
+                 "once it has begun, finish in engines 1 to 4 meanwhile, and deletes at B fill the\n"
+                 "engine 0 queue, so dispatch waits for engine 0. Round robin then takes the four\n"
+                 "adds before engine 0's next event, and their four map clears fill the own table's\n"
+                 "notice queue before dispatch can take one")
+
+    # The rows hold the four pending entries and nothing else, so each add finds a free way
+    # whenever the clears land; the drains of strict mode would break up the burst.
+    case.strict = False
+    case.reduce(busy[0], 1)
+    case.idle(24)
+    for index, order_id in enumerate(pending):
+        case.add(order_id, ASK, 2301 + index, 30 + index)
+    for order_id in busy[44:48]:
+        case.delete(order_id)
+    case.strict = True
+    case.drain()
+
+    case.comment("Every clear was carried out: four more adds fill the rows and bind as live orders")
+    assert model.map.free_ways(scramble(pending[0])) == 4
+    late = [ids.group_member(low, 0x5A) for _ in range(4)]
+    for index, order_id in enumerate(late):
+        case.add(order_id, ASK, 2301 + index, 40 + index)
+    for index, order_id in enumerate(late):
+        case.bind(56 + index, order_id)
+    case.read(REG_MAP_DROPS)
+    case.read_counters()
 
 
 # Random traffic

@@ -78,3 +78,9 @@ reason = "no register holds more than eight bits, so reg_wdata[31:8] is ignored 
 patch = "tests/faults/rank_valid_no_reset.patch"
 command = "make fourstate"
 says = "FOURSTATE FAIL"
+
+# Every notice carries a map clear, so the level-empty test of a notice's first step is never reached
+[[coverage.exclude]]
+module = "qrt_dispatch"
+text = ["end else if (sel_level_empty && !sel_in_use) begin"]
+reason = "every engine notice has map_clear tied high and every own-table notice is a map clear, so notice_state always takes S_CLEAR and this else-if is never evaluated; an empty level is freed from S_CLEAR after the clear"

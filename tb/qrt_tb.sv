@@ -65,6 +65,7 @@ module qrt_tb;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_CONTROL = 8'h02;
+  localparam logic [7:0] ADDR_NODE_RESERVE = 8'h03;
   localparam logic [7:0] ADDR_FEED_COUNT = 8'h04;
   localparam logic [7:0] ADDR_OWN_COUNT = 8'h05;
   localparam logic [7:0] ADDR_RECORD_COUNT = 8'h06;
@@ -1098,6 +1099,116 @@ module qrt_tb;
     unlock_register_port();
   endtask
 
+  // Register reads whose request stays high for a few cycles after reg_ack
+  task automatic held_register_reads();
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit done;
+
+    lock_register_port();
+    register_access(1'b0, ADDR_NODE_RESERVE, '0, expected, done);
+    for (int hold = 1; hold <= 4; hold++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        @(negedge clk_reg);
+        reg_addr = pick == 0 ? ADDR_ID : ADDR_NODE_RESERVE;
+        reg_write = 1'b0;
+        reg_wdata = '0;
+        reg_req = 1'b1;
+        while (!reg_ack) begin
+          @(negedge clk_reg);
+        end
+        value = reg_rdata;
+        if (pick == 0) begin
+          check_identity(value, $sformatf("with reg_req held %0d cycles", hold));
+        end else if (value != expected) begin
+          fail($sformatf("NODE_RESERVE reads %h with reg_req held, %h before", value, expected));
+        end
+
+        // The acknowledge and its data stay until the request falls
+        repeat (hold) begin
+          @(negedge clk_reg);
+          if (!reg_ack || reg_rdata != value) begin
+            fail($sformatf("reg_ack %b, reg_rdata %h while reg_req was held %0d cycles after the acknowledge",
+                           reg_ack, reg_rdata, hold));
+          end
+        end
+        reg_req = 1'b0;
+        repeat (3) @(negedge clk_reg);
+        if (reg_ack) begin
+          fail($sformatf("reg_ack still high 3 cycles after a request held for %0d cycles fell", hold));
+        end
+      end
+    end
+    unlock_register_port();
+  endtask
+
+  // In test_mode each reset pin acts at once, without its synchroniser
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    bit done;
+
+    lock_register_port();
+    register_access(1'b1, ADDR_NODE_RESERVE, 32'h5a, value, done);
+    register_access(1'b0, ADDR_NODE_RESERVE, '0, value, done);
+    if (!done || value != 32'h5a) begin
+      fail($sformatf("NODE_RESERVE reads %h before the test_mode reset, 5a written", value));
+    end
+    wait_clear_instant();
+    test_mode = 1'b1;
+    if (!feed_ready || !own_ready) begin
+      fail($sformatf("idle block not ready before the test_mode reset (feed_ready %b own_ready %b)",
+                     feed_ready, own_ready));
+    end
+    rst_core_n = 1'b0;
+    core_reset_count++;
+    #0.01;
+    if (feed_ready || own_ready || rank_valid) begin
+      fail($sformatf("test_mode: rst_core_n low, before any clock edge feed_ready %b own_ready %b rank_valid %b",
+                     feed_ready, own_ready, rank_valid));
+    end
+    #(MIN_RESET_PS / 1000.0);
+    wait_clear_instant();
+    rst_core_n = 1'b1;
+    clear_expectations();
+    reset_mark = core_reset_count;
+
+    // Register reset while the block acknowledges a request
+    @(negedge clk_reg);
+    reg_addr = ADDR_ID;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    while (!reg_ack) begin
+      @(negedge clk_reg);
+    end
+    check_identity(reg_rdata, "in test_mode");
+    #1;
+    rst_reg_n = 1'b0;
+    #0.01;
+    if (reg_ack) begin
+      fail("test_mode: reg_ack still high with rst_reg_n low");
+    end
+    reg_req = 1'b0;
+    #(MIN_RESET_PS / 1000.0);
+    wait_clear_instant();
+    rst_reg_n = 1'b1;
+
+    // Back to the functional mode once both synchronisers have seen the pins high
+    repeat (3) @(negedge clk_reg);
+    test_mode = 1'b0;
+    progress_edge = edge_count;
+    unlock_register_port();
+    do begin
+      register_read(ADDR_STATUS, value, done);
+      if (release_edges > STALL_LIMIT) begin
+        fail("STATUS.READY never set after the test_mode reset");
+      end
+    end while (!(done && value[0]));
+    register_read(ADDR_NODE_RESERVE, value, done);
+    if (!done || value != 0) begin
+      fail($sformatf("NODE_RESERVE reads %h after the test_mode core reset", value));
+    end
+  endtask
+
   // Sequencing
   initial begin : main
     int seed;
@@ -1207,6 +1318,10 @@ module qrt_tb;
     end
     if (test_name == "resets") begin
       resets_in_register_reads();
+      test_mode_resets();
+    end
+    if (test_name == "registers") begin
+      held_register_reads();
     end
 
     $display("BENCH PASS");
