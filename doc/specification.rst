@@ -749,8 +749,9 @@ Floorplan
 =========
 
 The outline is a 3:2 rectangle at 54% utilisation, fixed at RTL freeze from
-the measured area. The estimate is about 9,000 um2 of standard cells (about
-48,000 cells) and 13,494 um2 of macros.
+the measured area. The plan's estimate was about 9,000 um2 of standard cells
+(about 48,000 cells) and 13,494 um2 of macros, which gave about 250 x 167 um.
+The frozen netlist is larger (see Status), and the outline is sized from it.
 
 ===================  ==================  ======  ===========
 Macro                Size (um)           Count   Area (um2)
@@ -760,8 +761,8 @@ Macro                Size (um)           Count   Area (um2)
 ``fakeram7_64x256``  33.25 x 46.8        1       1,556
 ===================  ==================  ======  ===========
 
-The core area is 22,494 / 0.54 = 41,656 um2, and a 3:2 rectangle of that area
-is about 250 x 167 um. All macro pins lie on the left edge, on M4, in the R0
+At the plan's estimate the core area is 22,494 / 0.54 = 41,656 um2, about
+250 x 167 um. All macro pins lie on the left edge, on M4, in the R0
 orientation.
 
 * The north band, 86 um tall (84 um of macro and the halo), holds the six
@@ -832,7 +833,42 @@ sign-off configuration with the same limits, a frozen table and its own
 targets.
 
 
+Clock trees
+===========
+
+Each clock gets its own tree of ``BUFx12_ASAP7_75t_L`` buffers, with gated
+branches balanced against the ungated flops. Clock wires are estimated on M5
+and route on M4 and above. The SRAM clock pins are taken off the clock net
+before the tree is built, because the tree builder would otherwise give the
+macros a tree of their own. Afterwards each SRAM clock pin is driven by its
+own buffer placed beside the pin, fed from the ``clk_core`` tree net that
+brings the pin 60 ps ahead of the mean flop arrival at SS. A tap wired
+straight from a distant leaf net to the 25 fF macro pin arrived over 100 ps
+late, which is why the pin has its own buffer. The SDC is then read again, so
+that port budgets count from the built tree, and setup and hold are repaired.
+
+The project's own clock check holds the tree to these figures, measured on the
+routed database with extracted parasitics, one corner at a time.
+
+=====================================  =============================
+Figure                                 Limit
+=====================================  =============================
+Skew over the flops of one clock       at most 80 ps, SS and FF
+Insertion delay at the flops           at most 450 ps at SS
+SRAM clock lead over the mean flop     30 to 100 ps at SS
+=====================================  =============================
+
+
 Status
 ======
 
-The RTL is not frozen yet; the outline will be fixed from the measured area at RTL freeze.
+The RTL was frozen on 23 December 2026. Later changes need a reason from a
+report, a review or a failing test, and each is recorded in ``runs/``.
+
+The outline was then computed from the frozen netlist. Synthesis gives
+14,321 um2 of cells, scan flops add 1,190 um2 and the twelve macros take
+13,494 um2, 29,005 um2 in all. At 54% the core needs 53,714 um2, and the 3:2
+die that holds it, with a 2.16 um margin and snapped to 3.24 um so that the
+height falls on the row and track grid, is 288.36 x 192.24 um (55,434 um2).
+The core is 284.04 x 187.92 um, filled to 54.3% at the floorplan. The flow
+fixes these values (``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT``).

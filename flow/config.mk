@@ -25,4 +25,4 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-include $(QRT_FLOW)/synth.mk $(QRT_FLOW)/floorplan.mk $(QRT_FLOW)/place.mk
+include $(addprefix $(QRT_FLOW)/,synth.mk floorplan.mk place.mk cts.mk route.mk finish.mk)

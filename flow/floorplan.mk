@@ -1,11 +1,12 @@
 # Floorplan, SRAM placement, taps and power grid settings
 
-# Floorplan: a 3:2 outline at 54% utilization, sized from the netlist until
-# RTL freeze fixes OUTLINE_WIDTH and OUTLINE_HEIGHT (um).
+# Floorplan: a 3:2 outline at 54% utilization. The die is fixed since RTL
+# freeze at the size that outline.tcl computed from the frozen netlist (um).
+# Clear both values to size the die from the netlist again.
 export OUTLINE_UTILIZATION = 0.54
 export OUTLINE_ASPECT = 1.5
-export OUTLINE_WIDTH =
-export OUTLINE_HEIGHT =
+export OUTLINE_WIDTH = 288.36
+export OUTLINE_HEIGHT = 192.24
 export PRE_FLOORPLAN_TCL = $(QRT_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(QRT_FLOW)/scan_swap.tcl
 

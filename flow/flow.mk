@@ -25,6 +25,10 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/common.tcl flow/o
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/common.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/check_constraints.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/place.mk flow/release_density_caps.tcl flow/place_repair.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk flow/route_fill.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/route flow/finish.mk flow/final_layer_rc.tcl
 
 # Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
 # The stamp holds the hash of the inputs that the stage last completed with.
@@ -46,7 +50,7 @@ check_sdc = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) \
 	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb \
 	CHECK_ENDPOINTS=$(if $(filter shift,$(1)),0,1)
 
-.PHONY: synth floorplan global_place place flow-check early place-image
+.PHONY: synth floorplan global_place place cts grt route finish flow-check early place-image b0-forecast bumps
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(DONT_USE_SYNTH) $(NUM_CORES),\
@@ -68,6 +72,24 @@ place: global_place
 	$(call run_stage,place,$(PLACE_INPUTS),$(DONT_USE_BASE),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_1_grt)
+
+# Detailed routing, then filler cells
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, netlist, SPEF and GDS
+finish: route
+	$(call run_stage,finish,$(FINISH_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
 # Floorplan and scan targets on the placed database
 flow-check: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.py) RUN_LOG_NAME_STEM=check_floorplan \
@@ -81,3 +103,16 @@ early: place
 place-image: place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place_image.py) RUN_LOG_NAME_STEM=place_image \
 	  IMAGE_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) IMAGE_FILE=$(abspath build/flow/$(FLOW_RUN)_place.png)
+
+# B0 forecast of the routed database, one corner a session
+b0-forecast: finish
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/b0_forecast.tcl) RUN_LOG_NAME_STEM=b0_forecast_$$corner CORNERS=$$corner \
+	    FORECAST_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) FORECAST_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	    FORECAST_OUT=$(abspath $(FLOW_WORK))/b0_forecast_$$corner.json || exit 1; \
+	done
+
+# IR-drop feed points of the bumps, from the floorplan's M9 straps
+bumps: floorplan
+	BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/qrt_bumps.toml \
+	  openroad -exit -no_init scripts/bump_sources.tcl

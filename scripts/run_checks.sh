@@ -24,6 +24,7 @@ step model-test make model-test
 step check-cases make check-cases
 step bench make bench
 step mutants make mutants
+step coverage make coverage
 step fourstate make fourstate
 step flow make place
 step floorplan-check make flow-check

@@ -1,6 +1,6 @@
 # Sign-off of qrt, closed flat on ASAP7
 
-include = "signoff/qrt.limits.toml"
+include = ["signoff/qrt.limits.toml", "signoff/qrt_bumps.toml"]
 design = "design.json"
 
 [[mode]]

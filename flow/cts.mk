@@ -1,0 +1,17 @@
+# Clock tree settings
+
+# The tree is built from BUFx12 only. The SDC is read again once the tree
+# exists, so timing repair waits for POST_CTS_TCL.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(QRT_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(QRT_FLOW)/cts_repair.tcl
+export QRT_SDC = $(QRT_FLOW)/constraints/flow.sdc
+
+# SRAM clock pins are tapped this far (ps) ahead of the mean flop arrival.
+export SRAM_CLOCK_LEAD = 60
+
+# Repair margins (ps). The hold margin covers the 5 ps that B0 adds to the hold
+# uncertainty, so B0 touches few endpoints.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
