@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/qrt.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: check cases check-cases model-test bench mutants coverage fourstate signoff
+.PHONY: check cases check-cases model-test bench mutants coverage fourstate signoff signoff-run
 
 # CI entry point
 check:
@@ -22,6 +22,14 @@ check-cases:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# Full sign-off from the sources: flow to GDS, the command, our own checks
+signoff:
+	bash scripts/run_signoff.sh
+
+# Every check of the command, both modes, on the routed database
+signoff-run: finish
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/qrt
 
 # Sign-off checks that need only the sources
 bench:
@@ -43,3 +51,5 @@ fourstate:
 	grep -q "^FOURSTATE PASS" build/fourstate/fourstate.log
 
 -include flow/flow.mk
+include scripts/scan_shift/scan_shift.mk
+include scripts/metrics/metrics.mk

@@ -79,6 +79,51 @@ patch = "tests/faults/rank_valid_no_reset.patch"
 command = "make fourstate"
 says = "FOURSTATE FAIL"
 
+# The scan shift simulation must fail on a broken chain and on a flop whose
+# scan enable is stuck low
+[[fault]]
+name = "scan_shift_broken_chain"
+build = "make scan-shift-netlist && python3 tests/faults/scan_shift_broken_chain.py"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/base/results/asap7/qrt/base/6_final.odb"]
+
+[[fault]]
+name = "scan_shift_stuck_enable"
+build = "make scan-shift-netlist && python3 tests/faults/scan_shift_stuck_enable.py"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/base/results/asap7/qrt/base/6_final.odb"]
+
+# Each of the project's own target checks must fail on a database that misses it
+[[fault]]
+name = "metrics_utilization"
+build = "openroad -exit -no_init tests/faults/metrics_utilization.tcl"
+command = "make metrics-utilization"
+says = "utilization FAIL"
+needs = ["build/flow/base/results/asap7/qrt/base/2_floorplan.odb", "build/flow/base/results/asap7/qrt/base/6_final.odb"]
+
+[[fault]]
+name = "metrics_slvt"
+build = "openroad -exit -no_init tests/faults/metrics_slvt.tcl"
+command = "make metrics-slvt"
+says = "slvt FAIL"
+needs = ["build/flow/base/results/asap7/qrt/base/6_final.odb"]
+
+[[fault]]
+name = "metrics_hold"
+build = "openroad -exit -no_init tests/faults/metrics_hold.tcl"
+command = "make metrics-hold"
+says = "hold_buffers FAIL"
+needs = ["build/flow/base/results/asap7/qrt/base/6_final.odb"]
+
+[[fault]]
+name = "metrics_clock"
+build = "openroad -exit -no_init tests/faults/metrics_clock.tcl"
+command = "make metrics-clock"
+says = "clock FAIL"
+needs = ["build/flow/base/results/asap7/qrt/base/6_final.odb", "build/flow/base/results/asap7/qrt/base/6_final.spef"]
+
 # Every notice carries a map clear, so the level-empty test of a notice's first step is never reached
 [[coverage.exclude]]
 module = "qrt_dispatch"
