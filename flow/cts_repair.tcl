@@ -118,23 +118,27 @@ foreach entry $::sram_clock_pins {
 }
 
 # All taps are chosen together, and the parasitics estimated once a round.
-# Each round corrects every SRAM's prediction by what it measured.
-for {set round 0} {$round < 5} {incr round} {
+# Each SRAM's prediction is corrected by the mean error of its own trials, and
+# no net is tried twice.
+for {set round 0} {$round < 8} {incr round} {
   set open 0
   dict for {inst tap} $taps {
     if {[dict get $tap error] <= $window} continue
-    incr open
     set input [[dict get $tap buffer] findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    set correction [dict get $tap correction]
+    set tried [expr {[dict exists $tap tried] ? [dict get $tap tried] : {}}]
+    set correction 0.0
+    foreach trial $tried {
+      set correction [expr {$correction + [lindex $trial 1] / double([llength $tried])}]
+    }
+    set tried_nets [lmap trial $tried { lindex $trial 0 }]
     set ranked [lsort -real -index 0 [lmap option [dict get $tap options] {
+      if {[lindex $option 1] in $tried_nets} continue
       list [expr {abs([lindex $option 0] + $correction - $target)}] {*}$option
     }]]
+    if {![llength $ranked]} continue
+    incr open
     lassign [lindex $ranked 0] score predicted net
-    if {$net eq [dict get $tap net] && $round > 0} {
-      lassign [lindex $ranked 1] score predicted net
-    }
-    if {$net eq ""} continue
+    if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
     dict set taps $inst net $net
     dict set taps $inst predicted $predicted
@@ -143,12 +147,16 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   dict for {inst tap} $taps {
     set arrival [arrival_of [$inst findITerm clk]]
+    set net [dict get $tap net]
     set error [expr {abs($arrival - $target)}]
-    set correction [expr {$arrival - [dict get $tap predicted]}]
-    dict set taps $inst correction $correction
-    if {$error < [dict get $tap error] || [dict get $tap net] eq [dict get $tap best]} {
+    set tried [expr {[dict exists $tap tried] ? [dict get $tap tried] : {}}]
+    if {$net ni [lmap trial $tried { lindex $trial 0 }]} {
+      lappend tried [list $net [expr {$arrival - [dict get $tap predicted]}]]
+      dict set taps $inst tried $tried
+    }
+    if {$error < [dict get $tap error] || $net eq [dict get $tap best]} {
       dict set taps $inst error $error
-      dict set taps $inst best [dict get $tap net]
+      dict set taps $inst best $net
     }
   }
 }
@@ -168,8 +176,9 @@ dict for {inst tap} $taps {
   set arrival [arrival_of [$inst findITerm clk]]
   puts [format "%s/clk from %s: %.1f ps, %.1f ps ahead of the flops" \
     [$inst getName] [[dict get $tap best] getName] $arrival [expr {$flop_arrival - $arrival}]]
-  if {abs($arrival - $target) > 3 * $window} {
-    utl::error FLW 913 "The clock tap of [$inst getName] is [format %.1f [expr {$arrival - $target}]] ps off its target."
+  set lead_found [expr {$flop_arrival - $arrival}]
+  if {$lead_found < 30.0 || $lead_found > 100.0} {
+    utl::error FLW 913 "The clock lead of [$inst getName] is [format %.1f $lead_found] ps, outside 30 to 100 ps."
   }
 }
 

@@ -1,5 +1,4 @@
 # Fill, final report and GDS settings
 
-# The platform gives M8 and M9 no resistance, which stops the final report's
-# grid analysis. These are the values of the extraction rules.
-export PRE_FINAL_REPORT_TCL = $(QRT_FLOW)/final_layer_rc.tcl
+# Power layer resistance and netlist names ahead of the final report
+export PRE_FINAL_REPORT_TCL = $(QRT_FLOW)/final_prepare.tcl

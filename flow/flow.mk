@@ -28,7 +28,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/place.mk flow/release_density_ca
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk flow/route_fill.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/route flow/finish.mk flow/final_layer_rc.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/route flow/finish.mk flow/final_prepare.tcl
 
 # Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
 # The stamp holds the hash of the inputs that the stage last completed with.
@@ -50,7 +50,7 @@ check_sdc = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) \
 	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb \
 	CHECK_ENDPOINTS=$(if $(filter shift,$(1)),0,1)
 
-.PHONY: synth floorplan global_place place cts grt route finish flow-check early place-image b0-forecast bumps
+.PHONY: synth floorplan global_place place cts grt route finish flow-check early place-image b0-forecast bumps handoff
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(DONT_USE_SYNTH) $(NUM_CORES),\
@@ -116,3 +116,19 @@ b0-forecast: finish
 bumps: floorplan
 	BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/qrt_bumps.toml \
 	  openroad -exit -no_init scripts/bump_sources.tcl
+
+# Hand-off views: GDS, netlist, SPEF, SDC, LEF and one Liberty view a corner.
+# Each timing view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow corner's clock-to-output.
+HANDOFF := build/handoff
+handoff: finish
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/qrt.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/qrt.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/qrt.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF)/qrt.sdc
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
+	  cp $(FLOW_RESULTS)/qrt_$$corner.lib $(HANDOFF)/qrt_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/qrt.lef $(HANDOFF)/qrt.lef

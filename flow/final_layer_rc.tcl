@@ -1,4 +1,0 @@
-# Power layer resistance
-
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
