@@ -1,0 +1,127 @@
+=========================================
+r05: first full pass of the frozen netlist
+=========================================
+
+The first run of the whole flow on the frozen RTL: ``make finish`` in flow run
+``base``, 8 threads, from an empty build folder, with the outline fixed at
+288.36 x 192.24 um. The stages ran one after the other in the work checkout,
+each stamped with the hash of its committed inputs. Before it we added the
+bench cases that catch three of the six surviving mutants of r02.
+
+Bench, coverage and mutants
+===========================
+
+``signoff run --only lock,design,bench,coverage,mutants,size,goals`` on the
+frozen RTL::
+
+    PASS  bench        14 of 14 items passed, 37 s
+    PASS  coverage     4 of 4 items passed, 42 s
+    PASS  mutants      2 of 2 items passed, 266 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_rank_latency=56 bench_msg_cycles=7.15 bench_engines=6 synth_cells=1.1387e+05
+
+Line coverage is 99.4% and branch coverage 99.3%, with one exclusion (a
+notice branch that no notice reaches, because every notice carries a map
+clear). Mutants 22, 90 and 103 are now caught by directed cases in the runs
+basic and hazards. Three survive:
+
+* 12, a bit of the own table's level-count queue pointer. The own count in
+  the level row is written but never read by any unit, so the mutant only
+  shifts some records by a cycle, which the interface leaves free. The count
+  and its queue serve no output. That is an RTL fault, listed in
+  ``signoff/pending`` for the next RTL change.
+* 19, ``core_ready`` without the engines' sweep. Every SRAM sweep starts on
+  the same reset edge and lasts 256 cycles, so the engines' term never
+  decides.
+* 91, the engine's ``candidate_any`` condition. No reduce, execute, delete
+  or bind reaches an engine without a candidate, so the condition never
+  decides.
+
+``size`` stays open: 113,870 cells after synthesis against the bar of 96,000.
+
+Clock tree
+==========
+
+The tree (``BUFx12`` only, clock wires estimated on M5) gave a mean
+``clk_core`` arrival of 437.7 ps at the flops. The twelve SRAM clock taps
+landed between 38.5 and 94.9 ps ahead of it::
+
+    Mean clk_core arrival at 16265 flops: 437.7 ps
+    g_engine[0]...u_macro/clk from delaynet_8_clk_core: 397.7 ps, 40.1 ps ahead of the flops
+    g_engine[3]...u_macro/clk from delaynet_1_clk_core: 353.5 ps, 84.2 ps ahead of the flops
+    u_own_table...u_macro/clk from clknet_2_3_0_clk_core_regs: 342.8 ps, 94.9 ps ahead of the flops
+
+The first attempt stopped because one tap stayed 46 ps off its target after
+five rounds; the search now remembers each SRAM's own trials and accepts a
+lead of 30 to 100 ps. The spread comes from the coarse choice of tree nets
+near each pin, and a buffer size step would narrow it.
+
+After the tree, setup at SS was -154.7 ps and hold -83.4 ps. Repair with a
+setup margin of 5 ps and a hold margin of 10 ps (for the 5 ps that B0 adds)
+ended at +4.69 ps setup and +9.80 ps hold, with 3,179 hold buffers (+0.8% of
+area). The worst hold endpoints before repair were the west input registers,
+whose inputs have a minimum delay of 0 at the mean flop arrival, and scan
+paths.
+
+The own clock check on the global-route database, with placement-estimated
+clock wires, misses two of its limits at SS::
+
+    clock FAIL slow 5_1_grt.odb: 2 misses; clk_core skew 81.4 insertion 390.0..471.4;
+        clk_reg skew 1.6 insertion 65.9..67.5; SRAM lead 44.9..98.4 ps
+    clock PASS fast 4_cts.odb: clk_core skew 57.5 insertion 240.1..297.7
+
+About 150 ps of the insertion is the trunk from the ``clk_core`` pin on the
+south edge to the root of the tree at the centre, through three wire buffers.
+
+Global routing
+==============
+
+Global routing ended with no overflow and 27.5% of the routing resources in
+use (M2 42.2%, M3 39.0%). Repair with global-route parasitics, aiming 30%
+under the slew limit, took the design to::
+
+    final |  13 | 935 | 134 | 8 | 114 | +0.1% |  5.000 | ... | 0 | u_level_table.u_sram.u_macro/addr_in[0]
+    final |   0 | 615 |   0 | +0.1% | 10.030 | 0.000 | u_dispatch.g_queue[4].u_queue.entry[301]$_DFFE_PP_/SI
+    [INFO RSZ-0032] Inserted 615 hold buffers.
+
+The own checks on ``5_1_grt.odb``::
+
+    slvt PASS 5_1_grt.odb 3.54% (4488 of 126749 cells, limit 32%)
+    hold_buffers PASS 5_1_grt.odb 1.61% (3794 buffers, 276.6 of 17173.2 um2, limit under 8%)
+
+Scan
+====
+
+Scan flops replace every flop but the reset synchronisers after the
+floorplan, and the chains are stitched by location after global placement:
+15 chains of 1,084 or 1,085 ``clk_core`` flops and one of 59 ``clk_reg``
+flops. The scan shift simulation ran on the netlist of the global-route
+database (with the clock tap nets renamed as the finish stage does, see
+below), 2 threads::
+
+    chain  clock     flops  inverting  buffers  compared  mismatches  record   result
+        0  clk_core   1084       1084      481      1186           0  match    pass
+       14  clk_core   1085       1085      273      1185           0  match    pass
+       15  clk_reg      59         59        4      2211           0  match    pass
+    16 chains, 16322 scan flops, 2270 shift cycles
+    SCAN SHIFT PASS
+
+Its first attempt on the tree database failed in Verilator, because each SRAM
+clock tap buffer and its net had the same name. The finish stage now gives
+those nets a suffix.
+
+======================  ============  ============  ============
+Figure                  placed        clock tree    global route
+======================  ============  ============  ============
+WNS at SS (ps)          -13.9         +4.7          +5.0
+TNS at SS (ns)          -0.14         0             0
+Hold (ps)               ideal clocks  +9.8          +10.0
+Hold buffers            0             3,179         3,794
+Cells                   118,836                     126,749
+Overflow                                            0
+Stage time (s)          901           1,547         3,022
+======================  ============  ============  ============
+
+Slack here is the flow's own, with estimated or global-route parasitics and
+both corners loaded in one session. Synthesis took 734 s, the floorplan 211 s
+and global placement 1,639 s, with a second run beside it.

@@ -11,33 +11,37 @@ design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 
 ![Placed trial netlist, run r03](runs/images/r03_place.png)
 
-The design is **not signed off**. The RTL is complete at full size and passes
-every testbench run against the reference model. The trial netlist is placed
-at 1.111 ns and misses setup by 13.9 ps with estimated wires. Nothing has
-been routed yet. The
-RTL is not frozen, so the outline is not fixed yet.
+The design is **not signed off**. The RTL is frozen, complete at full size and
+passes every testbench run against the reference model, with 99% line and
+branch coverage. Run r05 takes the frozen netlist through scan, clock trees
+and global routing with setup and hold met at SS on the flow's own estimates.
+Detailed routing, GDS and the full sign-off run are not finished yet, and
+every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | `workload` bench run, r03 commit | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | `latency` bench run, r03 commit | met in RTL simulation |
-| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r03 commit | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors | signoff `mutants`, r03 commit | met, survivors listed in r02 |
-| Setup at SS, 1.111 ns | slack at least 0 | WNS -13.9 ps, TNS -0.62 ns (placed, estimated wires) | r03 | open |
-| Hold at SS and FF | slack at least 0 | -4.3 ps with ideal clocks | r03 | open, no clock tree yet |
-| Cells | about 48,000, at most 96,000 without buffers | 113,883 (102,485 without buffers) | r03 synthesis | open |
-| SLVT share of cells | at most 32% | 2.5% | r01 | met so far, not routed |
-| Outline, 3:2 at 54% utilisation | fixed at RTL freeze | 288.36 x 192.24 um, 54.3% | r03 | not fixed yet |
-| Max transition | 200 ps | not measured | | open |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | signoff `goals`, r05 | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `goals`, r05 | met in RTL simulation |
+| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r05 | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r05 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r05 | met, three survivors listed in r05 |
+| Cells | about 48,000, at most 96,000 | 113,870 after synthesis | signoff `size`, r05 | open |
+| Setup at SS, 1.111 ns | slack at least 0 | +5.0 ps after global-route repair (flow estimate) | r05 | open until routed and signed off |
+| Hold at SS and FF | slack at least 0 | +10.0 ps after global-route repair (flow estimate) | r05 | open until routed and signed off |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.3% at floorplan | r05 | fixed |
+| SLVT share of cells | at most 32% | 3.5% | own check, r05 global route | met so far |
+| Hold buffers | under 8% of cell area | 1.6% (3,794 buffers) | own check, r05 global route | met so far |
+| Clock skew, insertion, SRAM lead | 80 ps, 450 ps, 30 to 100 ps | 81.4 ps, 471 ps, 45 to 98 ps at SS (estimated wires) | own check, r05 global route | open |
+| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 | r05 | shift simulation not yet run on the final netlist |
+| Max transition | 200 ps | not measured on a routed database | | open |
 | Static IR drop per rail | at most 3% | not run | | open |
-| Hold buffers | under 8% of cell area | not run | | open |
-| Routing, DRC, LVS, B0 ECO | pass | not run | | open |
+| Routing, DRC, LVS | clean | not finished | | open |
+| B0 ECO | pass | not started | | open |
 
-The runs are described in `runs/`; "r03 commit" means the RTL that run r03
-placed. Every open sign-off item stands in
-`signoff/pending` with its figure.
+The runs are described in `runs/`. The figures marked "flow estimate" come from
+the flow's own timing with global-route parasitics, not from sign-off.
 
 ## Test command
 
@@ -46,22 +50,40 @@ make check
 ```
 
 This runs the model's unit tests, checks that the committed test cases equal
-the generator's output, runs `signoff run signoff/qrt.toml --only lock,design,bench`
-and the mutant check, the four-state reset simulation, the flow through
+the generator's output, runs `signoff run signoff/qrt.toml --only lock,design,bench`,
+the mutant and coverage checks, the four-state reset simulation, the flow through
 placement, the floorplan and scan check and `signoff run --early` on the
 placed database. It takes about an hour, most of it in global placement and timing repair.
 CI calls it from `.ci/run`.
 
-Other targets: `make cases` writes the test cases again, `make bench` and
-`make mutants` run those sign-off checks alone, and `make synth`,
-`make floorplan`, `make global_place` and `make place` run the flow stages.
-A stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds everything from the sources and runs the full
+sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
+modes, SS, TT and FF) and the project's own checks (floorplan and scan
+targets, utilization, SLVT share, hold-buffer share, clock skew and insertion
+delay, scan shift simulation, four-state reset simulation) and the B0
+forecast. It takes several hours and runs outside CI.
+
+Other targets: `make cases` writes the test cases again, `make bench`,
+`make mutants` and `make coverage` run those sign-off checks alone, `make
+metrics` and `make scan-shift` run the own checks, and `make synth`,
+`make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`,
+`make route` and `make finish` run the flow stages. A stage runs again only
+when the content of its inputs changes. `make handoff` collects the hand-off
+views (GDS, netlist, SPEF, SDC, LEF and Liberty for SS and FF) in
+`build/handoff`.
+
+## RTL freeze
+
+The RTL was frozen on 23 December 2026, and the outline was then fixed from
+the frozen netlist at 288.36 x 192.24 um (55,434 um2). Later RTL changes need
+a reason from a report, a review or a failing test, and are recorded in
+`runs/`.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME` and its ASAP7 platform, Yosys with `read_slang`, Verilator,
+`$FLOW_HOME` and its ASAP7 platform, Yosys with `read_slang`, Verilator, KLayout,
 Icarus Verilog, and Python 3 with pytest (which `.ci/run` installs).
 
 The four-state reset simulation runs in Icarus on a plain-Verilog copy of the
@@ -77,7 +99,7 @@ form that the RTL uses.
 | `model/` | Python reference model, case generator, map and engine study |
 | `tests/` | generated test cases and the four-state reset check |
 | `flow/` | constraints by mode, ORFS settings and hook scripts |
-| `scripts/` | the floorplan and scan check, the CI runner |
+| `scripts/` | own checks (floorplan and scan targets, metrics, scan shift), B0 forecast, bump feed points, CI and sign-off runners |
 | `signoff/` | sign-off configuration, the locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and their records |
