@@ -13,9 +13,9 @@ outline near 250 x 167 um, the pins per edge, the 786 ps SRAM loop, the port
 budgets, the worst delete (47 SRAM accesses in the worst tree built, against
 the 50 cycles allowed) and IR drop at about 1.2 W/mm2 with a 50 um bump
 pitch. The runs named below are testbench runs (``+test=NAME``). Each of
-them passed on the RTL of run r02 against the reference model's expected
-records. The gate-level runs and the routed runs named here have not been
-run yet.
+them passed on the frozen RTL (run r05) against the reference model's
+expected records. The gate-level runs and the routed runs named here have not
+been run yet: run r05 reached detailed routing and stopped there.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +110,11 @@ run yet.
      - serious
      - A0 repairs with margins, and each routed A0 run records the B0
        forecast.
-     - B0 forecast in each routed run record: not yet run, no routed
-       database
+     - B0 forecast in each routed run record (``make b0-forecast``): not
+       yet run, because run r05 did not finish detailed routing. Its repair
+       after global routing ended with its worst hold slack at +10.03 ps over
+       both corners, so in the flow's own estimate no endpoint sat under
+       10 ps
    * - C1
      - An engine has no free node and an add at a price holding one order is
        dropped and marks the level. The order is deleted, the row is freed

@@ -4,8 +4,9 @@ Runs
 
 Each run that decided something has a record beside this file. Slack is at
 the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode, from the flow's own
-report with estimated parasitics and ideal clocks. Area is standard-cell area
-without the SRAMs.
+report: with estimated parasitics and ideal clocks up to placement, and with
+propagated clocks and global-route parasitics after that. Area is
+standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +47,21 @@ without the SRAMs.
      - not run
      - 14,321
      - ``r03_placement_after_engine_split.rst``
+   * - r04
+     - trial clock tree, global route, 30% of the first detailed-route pass
+     - n/a (r01 netlist)
+     - n/a
+     - n/a
+     - 0
+     - stopped
+     - n/a
+     - ``r04_clock_tree_trials.rst``
+   * - r05
+     - global route
+     - +5.0
+     - 0
+     - +10.0
+     - 0
+     - DRT_PENDING
+     - 17,173
+     - ``r05_first_full_pass.rst``

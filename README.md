@@ -9,7 +9,7 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Placed trial netlist, run r03](runs/images/r03_place.png)
+![Frozen netlist after clock tree and global routing, run r05: SRAMs dark grey with their pin edge in red, cells blue, density-capped channels yellow, pins red on the die edge](runs/images/r05_global_route.png)
 
 The design is **not signed off**. The RTL is frozen, complete at full size and
 passes every testbench run against the reference model, with 99% line and
