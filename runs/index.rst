@@ -57,11 +57,11 @@ standard-cell area without the SRAMs.
      - n/a
      - ``r04_clock_tree_trials.rst``
    * - r05
-     - global route
-     - +5.0
+     - detailed routing, stopped at 90% of the first pass
+     - +5.0 (global route)
      - 0
      - +10.0
      - 0
-     - DRT_PENDING
+     - 30,453 router violations open
      - 17,173
      - ``r05_first_full_pass.rst``

@@ -110,6 +110,51 @@ Its first attempt on the tree database failed in Verilator, because each SRAM
 clock tap buffer and its net had the same name. The finish stage now gives
 those nets a suffix.
 
+Detailed routing
+================
+
+Detailed routing started from the global-route database with the filler and
+decap cells already placed (166,648 instances). Its first pass had reached
+90% after 51 minutes with 30,453 violations open, while the router's memory
+had grown to 42.7 GB of the machine's 47 GB::
+
+    Completing 80% with 30453 violations.
+    elapsed time = 00:41:50, memory = 42461.97 (MB).
+    Completing 90% with 30453 violations.
+    elapsed time = 00:50:45, memory = 42724.40 (MB).
+
+We stopped it there, because it could not converge in the time left and a
+few more gigabytes would have ended it anyway. The next attempt must cut the
+router's memory: fewer threads, or the filler cells after routing as the
+stock flow places them (with the decaps checked for spacing). So this run has
+no final database, GDS, B0 forecast or full sign-off run.
+
+Sign-off checks on the global-route netlist
+===========================================
+
+To use the time, we pointed a scratch copy of the configuration (not kept) at
+the global-route database, with the clock tap nets renamed, and ran the
+checks that need no routing::
+
+    PASS  gatesim      20 of 20 items passed, 449 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  crossings    8 of 8 items passed, 126 s
+    PASS  structure    7 of 7 items passed, 83 s
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  macros       15 of 15 items passed, 142 s
+    FAIL  grid         6 of 7 items passed, 114 s
+            fail pins: 48300 supply pins are on no net of their kind (global_connect
+            ties cells that were added late): place40302/VDD, place40302/VSS, ...
+    figures: die_area_um2=55434 core_area_um2=53377 cell_area_um2=17173
+
+The bench passes on the synthesised and the global-route netlists from three
+random starts and from all ones, which is the gate-level test of finding R3.
+``structure`` first failed on five unread inputs, the reserved bits 7:5 and
+3:2 of the feed word, which are now listed with that reason. The ``grid``
+miss is the supply pins of cells added by repair and filling, which only the
+final stage connects (``global_connect``); it is judged again on the final
+database.
+
 ======================  ============  ============  ============
 Figure                  placed        clock tree    global route
 ======================  ============  ============  ============
@@ -121,6 +166,9 @@ Cells                   118,836                     126,749
 Overflow                                            0
 Stage time (s)          901           1,547         3,022
 ======================  ============  ============  ============
+
+.. image:: images/r05_global_route.png
+   :width: 600
 
 Slack here is the flow's own, with estimated or global-route parasitics and
 both corners loaded in one session. Synthesis took 734 s, the floorplan 211 s

@@ -73,6 +73,11 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "no register holds more than eight bits, so reg_wdata[31:8] is ignored as the register map states"
 
+[[allow]]
+what = "unread_input"
+names = ["feed_data[2]", "feed_data[3]", "feed_data[5]", "feed_data[6]", "feed_data[7]"]
+reason = "feed word bits 7:5 and 3:2 are reserved and ignored, as the feed word format states"
+
 # The four-state reset check must see an unknown control output when a reset is lost
 [[fault]]
 patch = "tests/faults/rank_valid_no_reset.patch"

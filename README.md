@@ -14,9 +14,11 @@ design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 The design is **not signed off**. The RTL is frozen, complete at full size and
 passes every testbench run against the reference model, with 99% line and
 branch coverage. Run r05 takes the frozen netlist through scan, clock trees
-and global routing with setup and hold met at SS on the flow's own estimates.
-Detailed routing, GDS and the full sign-off run are not finished yet, and
-every open item stands in `signoff/pending` with its figure.
+and global routing with setup and hold met at SS on the flow's own estimates,
+and the gate-level bench, equivalence, structure and crossing checks pass on
+that netlist. Detailed routing ran short of memory and time and was stopped
+in its first pass, so there is no GDS and no full sign-off run yet. Every
+open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -34,10 +36,12 @@ every open item stands in `signoff/pending` with its figure.
 | SLVT share of cells | at most 32% | 3.5% | own check, r05 global route | met so far |
 | Hold buffers | under 8% of cell area | 1.6% (3,794 buffers) | own check, r05 global route | met so far |
 | Clock skew, insertion, SRAM lead | 80 ps, 450 ps, 30 to 100 ps | 81.4 ps, 471 ps, 45 to 98 ps at SS (estimated wires) | own check, r05 global route | open |
-| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 | r05 | shift simulation not yet run on the final netlist |
+| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes | own check, r05 global route | open until the final netlist |
+| Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and global-route netlists | signoff `gatesim`, r05 | open until the final netlist |
+| Equivalence, structure, crossings | pass | pass on the global-route netlist | signoff, r05 | open until the final netlist |
 | Max transition | 200 ps | not measured on a routed database | | open |
 | Static IR drop per rail | at most 3% | not run | | open |
-| Routing, DRC, LVS | clean | not finished | | open |
+| Routing, DRC, LVS | clean | detailed routing stopped at 90% of its first pass, 30,453 violations open, 42.7 GB | r05 | open |
 | B0 ECO | pass | not started | | open |
 
 The runs are described in `runs/`. The figures marked "flow estimate" come from
