@@ -124,10 +124,16 @@ had grown to 42.7 GB of the machine's 47 GB::
     elapsed time = 00:50:45, memory = 42724.40 (MB).
 
 We stopped it there, because it could not converge in the time left and a
-few more gigabytes would have ended it anyway. The next attempt must cut the
-router's memory: fewer threads, or the filler cells after routing as the
-stock flow places them (with the decaps checked for spacing). So this run has
-no final database, GDS, B0 forecast or full sign-off run.
+few more gigabytes would have ended it anyway. So this run has no final
+database, GDS, B0 forecast or full sign-off run.
+
+Two probes point away from the obvious suspects. The r04 trial at 6 threads
+used 27.4 GB at 20% of its first pass against 27.7 GB here at 8 threads, so
+the thread count is not the cause. A probe from the same global-route
+database without the filler cells (8 threads, stopped at 20%) used 25.8 GB
+there, about 7% less, and reached that point in 7:05 against 8:28. The
+router's memory follows the design itself, so the next attempt runs detailed
+routing with nothing else on the machine and watches its peak.
 
 Sign-off checks on the global-route netlist
 ===========================================
