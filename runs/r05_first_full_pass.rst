@@ -153,6 +153,22 @@ checks that need no routing::
             ties cells that were added late): place40302/VDD, place40302/VSS, ...
     figures: die_area_um2=55434 core_area_um2=53377 cell_area_um2=17173
 
+The ``rtl`` check ran last and failed after 2,362 s::
+
+    FAIL  rtl          4 of 6 items passed, 2362 s
+            fail registers: 3520 of 16967 registers' next states differ from the RTL:
+                 g_engine[0].u_engine.cur[0], g_engine[0].u_engine.cur[100], ... and 3515 more
+            fail macros: 296 of 1474 macro inputs differ from the RTL:
+                 u_dispatch.u_map.g_bank[2].u_sram.u_macro/addr_in[0], ... and 291 more
+            note: 12 registers of the RTL have no partner: g_engine[5].u_notice_hold.out_data[46], ...
+            note: 132 registers of the final netlist have no partner: u_dispatch.u_map.direct_bank[2], ...
+
+We have not investigated it yet. The netlist equals the synthesised one
+(``equiv``) and passes the whole bench, so the difference lies between the RTL
+as the check reads it and the synthesised netlist. Registers that synthesis
+merged or renamed, which leave partners unmatched, are one candidate; a
+mistranslation by the synthesis front end, as found in r02, is another.
+
 The bench passes on the synthesised and the global-route netlists from three
 random starts and from all ones, which is the gate-level test of finding R3.
 ``structure`` first failed on five unread inputs, the reserved bits 7:5 and

@@ -16,7 +16,7 @@ passes every testbench run against the reference model, with 99% line and
 branch coverage. Run r05 takes the frozen netlist through scan, clock trees
 and global routing with setup and hold met at SS on the flow's own estimates,
 and the gate-level bench, equivalence, structure and crossing checks pass on
-that netlist. Detailed routing ran short of memory and time and was stopped
+that netlist, while the proof against the RTL does not. Detailed routing ran short of memory and time and was stopped
 in its first pass, so there is no GDS and no full sign-off run yet. Every
 open item stands in `signoff/pending` with its figure.
 
@@ -39,6 +39,7 @@ open item stands in `signoff/pending` with its figure.
 | Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes | own check, r05 global route | open until the final netlist |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and global-route netlists | signoff `gatesim`, r05 | open until the final netlist |
 | Equivalence, structure, crossings | pass | pass on the global-route netlist | signoff, r05 | open until the final netlist |
+| Netlist against RTL | proved equal | 3,520 of 16,967 registers and 296 macro inputs not proved, on the global-route netlist | signoff `rtl`, r05 | open, not investigated |
 | Max transition | 200 ps | not measured on a routed database | | open |
 | Static IR drop per rail | at most 3% | not run | | open |
 | Routing, DRC, LVS | clean | detailed routing stopped at 90% of its first pass, 30,453 violations open, 42.7 GB | r05 | open |
