@@ -4,6 +4,9 @@
 FLOW_RUN ?= base
 DESIGN_JSON ?= design.json
 NUM_CORES ?= 8
+# Detailed routing runs alone on the machine, so it takes 14 threads. The count
+# is fixed so that the routing repeats.
+ROUTE_CORES ?= 14
 FLOW_WORK := build/flow/$(FLOW_RUN)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrt/base
@@ -27,7 +30,7 @@ GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/common.tcl \
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/place.mk flow/release_density_caps.tcl flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
-ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk flow/route_fill.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk
 FINISH_INPUTS = $(FLOW_STAMPS)/route flow/finish.mk flow/final_prepare.tcl
 
 # Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
@@ -82,8 +85,8 @@ grt: cts
 
 # Detailed routing, then filler cells
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),$(DONT_USE_BASE),\
-	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,route,$(ROUTE_INPUTS),$(DONT_USE_BASE) $(ROUTE_CORES),\
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, netlist, SPEF and GDS
 finish: route
