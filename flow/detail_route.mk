@@ -1,5 +1,8 @@
 # Detailed routing settings
 
-# Filler and decap cells go in after detailed routing (the flow's fill step).
-# Placed before it they added 7% to the router's memory, which reached 42.7 GB
-# of 47 GB in the first pass of run r05.
+# Filler cells only, after detailed routing (the flow's fill step). Decaps placed
+# after routing can break spacing to the wires around their M1, and placed
+# before it they added 7% to the router's memory, which reached 42.7 GB of 47 GB
+# in the first pass of run r05. The platform appends decaps of every flavour,
+# so the list is an override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -3,6 +3,9 @@
 include = ["signoff/qrt.limits.toml", "signoff/qrt_bumps.toml"]
 design = "design.json"
 
+# 127,000 cells flat: every tool gets three times its usual time
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
