@@ -27,9 +27,12 @@ model-test:
 signoff:
 	bash scripts/run_signoff.sh
 
-# Every check of the command, both modes, on the routed database
+# Every check of the command, both modes, on the routed database. After a change
+# that moves the main figures, run with SIGNOFF_FLAGS=--record and commit
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-run: finish
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/qrt
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/qrt $(SIGNOFF_FLAGS)
 
 # Sign-off checks that need only the sources
 bench:
