@@ -110,11 +110,10 @@ been run yet: run r05 reached detailed routing and stopped there.
      - serious
      - A0 repairs with margins, and each routed A0 run records the B0
        forecast.
-     - B0 forecast in each routed run record (``make b0-forecast``): not
-       yet run, because run r05 did not finish detailed routing. Its repair
-       after global routing ended with its worst hold slack at +10.03 ps over
-       both corners, so in the flow's own estimate no endpoint sat under
-       10 ps
+     - B0 forecast in each routed run record (``make b0-forecast``). Run
+       r06: 6 endpoints under 10 ps of hold slack at SS and 344 at FF, 265
+       data nets over 140 ps at SS and 22 at FF, about 0.5% of cells
+       touched against the 6% allowed
    * - C1
      - An engine has no free node and an add at a price holding one order is
        dropped and marks the level. The order is deleted, the row is freed

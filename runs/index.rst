@@ -5,7 +5,8 @@ Runs
 Each run that decided something has a record beside this file. Slack is at
 the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode, from the flow's own
 report: with estimated parasitics and ideal clocks up to placement, and with
-propagated clocks and global-route parasitics after that. Area is
+propagated clocks and global-route parasitics after that, and from the
+sign-off run with extracted parasitics once a run is routed. Area is
 standard-cell area without the SRAMs.
 
 .. list-table::
@@ -65,3 +66,12 @@ standard-cell area without the SRAMs.
      - 30,453 router violations open
      - 17,173
      - ``r05_first_full_pass.rst``
+   * - r06
+     - GDS and full sign-off
+     - -30.1 (sign-off)
+     - -8.13
+     - -4.8 (FF)
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 17,173
+     - ``r06_routed_pass.rst``

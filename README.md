@@ -9,44 +9,48 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Frozen netlist after clock tree and global routing, run r05: SRAMs dark grey with their pin edge in red, cells blue, density-capped channels yellow, pins red on the die edge](runs/images/r05_global_route.png)
+![Routed layout of run r06 from its GDS: twelve SRAMs in two rows, standard cells around them](runs/images/r06_final.png)
 
 The design is **not signed off**. The RTL is frozen, complete at full size and
 passes every testbench run against the reference model, with 99% line and
-branch coverage. Run r05 takes the frozen netlist through scan, clock trees
-and global routing with setup and hold met at SS on the flow's own estimates,
-and the gate-level bench, equivalence, structure and crossing checks pass on
-that netlist, while the proof against the RTL does not. Detailed routing ran short of memory and time and was stopped
-in its first pass, so there is no GDS and no full sign-off run yet. Every
-open item stands in `signoff/pending` with its figure.
+branch coverage. Run r06 takes the frozen netlist to a routed database and GDS
+with no router, DRC or LVS faults and 2.65% static IR drop, and runs the whole
+sign-off in both modes. It misses setup at SS by 30 ps on 945 endpoints, hold
+at FF by 4.8 ps on 9, the slew limit on 16 pins, the netlist-to-RTL proof and
+the clock tree's own limits at SS, and shift-mode timing of the reset port
+fails on a constraint fault. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | signoff `goals`, r05 | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `goals`, r05 | met in RTL simulation |
-| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r05 | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r05 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r05 | met, three survivors listed in r05 |
-| Cells | about 48,000, at most 96,000 | 113,870 after synthesis | signoff `size`, r05 | open |
-| Setup at SS, 1.111 ns | slack at least 0 | +5.0 ps after global-route repair (flow estimate) | r05 | open until routed and signed off |
-| Hold at SS and FF | slack at least 0 | +10.0 ps after global-route repair (flow estimate) | r05 | open until routed and signed off |
-| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.3% at floorplan | r05 | fixed |
-| SLVT share of cells | at most 32% | 3.5% | own check, r05 global route | met so far |
-| Hold buffers | under 8% of cell area | 1.6% (3,794 buffers) | own check, r05 global route | met so far |
-| Clock skew, insertion, SRAM lead | 80 ps, 450 ps, 30 to 100 ps | 81.4 ps, 471 ps, 45 to 98 ps at SS (estimated wires) | own check, r05 global route | open |
-| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes | own check, r05 global route | open until the final netlist |
-| Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and global-route netlists | signoff `gatesim`, r05 | open until the final netlist |
-| Equivalence, structure, crossings | pass | pass on the global-route netlist | signoff, r05 | open until the final netlist |
-| Netlist against RTL | proved equal | 3,520 of 16,967 registers and 296 macro inputs not proved, on the global-route netlist | signoff `rtl`, r05 | open, not investigated |
-| Max transition | 200 ps | not measured on a routed database | | open |
-| Static IR drop per rail | at most 3% | not run | | open |
-| Routing, DRC, LVS | clean | detailed routing stopped at 90% of its first pass, 30,453 violations open, 42.7 GB | r05 | open |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | signoff `goals`, r06 | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `goals`, r06 | met in RTL simulation |
+| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r06 | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r06 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r06 | met, three survivors listed in r05 |
+| Cells | about 48,000, at most 96,000 | 113,871 after synthesis, 102,473 without buffers and ties | signoff `size`, r06 | open |
+| Setup at SS, 1.111 ns | slack at least 0 | -30.1 ps, 945 endpoints, TNS -8.13 ns (func); shift -3.76 ns on `rst_core_n` (constraint fault) | signoff `slack`, r06 | open |
+| Hold at SS and FF | slack at least 0 | func +6.3 ps at SS, -4.8 ps at FF (9 endpoints); shift -60 ps on `rst_core_n` | signoff `slack`, r06 | open |
+| Max transition | 200 ps | 224.2 ps, 16 pins over at SS | signoff `electrical`, r06 | open |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.8% at floorplan, 57.9% final | own check, r06 | met |
+| SLVT share of cells | at most 32% | 3.5% | own check, r06 | met |
+| Hold buffers | under 8% of cell area | 1.6% (3,794 buffers) | own check, r06 | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 94.2 ps, 460.7 ps, 55.6 to 109.5 ps (FF: 60.8 ps skew) | own check, r06 | open |
+| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes on the final netlist | own check, r06 | met |
+| Four-state reset simulation | no unknown control output | passes | own check, r06 | met |
+| Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r06 | met |
+| Equivalence, structure, crossings | pass | pass | signoff, r06 | met |
+| Netlist against RTL | proved equal | 3,520 of 16,967 registers and 296 macro inputs differ, from FSM recoding and 12 constant registers | signoff `rtl`, r06 | open, fix found (see r06) |
+| Static IR drop per rail | at most 3% | 2.65% | signoff `ir`, r06 | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers judged, LVS clean | signoff, r06 | met |
+| B0 forecast | well inside 6% of cells | about 0.5% of cells | own script, r06 | recorded |
 | B0 ECO | pass | not started | | open |
 
-The runs are described in `runs/`. The figures marked "flow estimate" come from
-the flow's own timing with global-route parasitics, not from sign-off.
+The runs are described in `runs/`. Sign-off figures come from
+`signoff run signoff/qrt.toml` on the final database with extracted parasitics,
+and `runs/signoff.csv` holds the main ones (written by `signoff run --record`).
 
 ## Test command
 
@@ -66,7 +70,9 @@ sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
 modes, SS, TT and FF) and the project's own checks (floorplan and scan
 targets, utilization, SLVT share, hold-buffer share, clock skew and insertion
 delay, scan shift simulation, four-state reset simulation) and the B0
-forecast. It takes several hours and runs outside CI.
+forecast. It takes about three and a half hours on 15 cores and runs outside CI. Detailed
+routing peaks at 47.3 GB, so it needs a 48 GB machine to itself. Run r06 had a
+swap file beside it, which was barely touched.
 
 Other targets: `make cases` writes the test cases again, `make bench`,
 `make mutants` and `make coverage` run those sign-off checks alone, `make
