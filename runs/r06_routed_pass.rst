@@ -148,6 +148,16 @@ Cells that B0 would touch              0.21%       0.29%
 Even counted together, the changes are about 0.5% of the 126,623 cells, far
 inside the 6% that B0 allows.
 
+Hand-off views
+==============
+
+``make handoff`` collected the GDS, netlist, SPEF, SDC and an abstract LEF of
+the final database, and wrote one Liberty view per corner, each in a session
+of its own (``qrt_slow.lib``, ``qrt_fast.lib``). The views were written from
+the final SDC, which keeps ``set_driving_cell`` on every input, so the clock
+port's driver is counted into each arc. The views have not been read back into
+a top-level run.
+
 =========================  ============  =================
 Figure                     r05 (GRT)     r06 (routed)
 =========================  ============  =================
