@@ -2,9 +2,10 @@
 
 source $::env(QRT_FLOW)/common.tcl
 
-# The platform's clock wire estimate (51 ohm/um) is for thin layers, while the
-# tree routes on M5 and above.
-set_wire_rc -clock -layer M5
+# The tree is built with the platform's clock wire estimate (51 ohm/um,
+# 0.145 fF/um). The global router takes clock nets over M2 to M7 at about twice
+# their Steiner length, and a tree built for M5 wires (19 ohm/um) put engine
+# clock gates up to 160 ps apart once routed (run r09).
 
 # SRAM clock pins leave the clock nets before the tree is built. The tree
 # builder would otherwise give them a macro tree of their own, clocked well

@@ -89,10 +89,8 @@ run_check clock {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set parasitics "extracted"
   } else {
-    # Unrouted stages get the flow's own estimate, with clock wires on M5 as
-    # the tree was built.
+    # Unrouted stages get the flow's own estimate
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "placement estimate"
   }
