@@ -93,3 +93,12 @@ standard-cell area without the SRAMs.
      - not routed
      - n/a
      - ``r08_isolated_taps.rst``
+   * - r09
+     - global route, stopped in hold repair (clean release attempt), and two tree trials
+     - +5.0 (global route, before hold repair)
+     - n/a
+     - -99.8 (FF, before hold repair)
+     - 0
+     - not routed
+     - n/a
+     - ``r09_release_attempt.rst``
