@@ -840,8 +840,11 @@ Clock trees
 ===========
 
 Each clock gets its own tree of ``BUFx12_ASAP7_75t_L`` buffers, with gated
-branches balanced against the ungated flops. Clock wires are estimated on M5
-and route on M4 and above. The SRAM clock pins are taken off the clock net
+branches balanced against the ungated flops. Clock wires route on M4 and
+above. The tree is built with the platform's clock wire estimate (51 ohm/um),
+because the routed clock nets run about twice their Steiner length, and a tree
+built for straight M5 wires put the engine clock gates 160 ps apart once
+routed. The SRAM clock pins are taken off the clock net
 before the tree is built, because the tree builder would otherwise give the
 macros a tree of their own. Afterwards each SRAM clock pin is driven by its
 own buffer placed beside the pin, fed from the ``clk_core`` tree net that

@@ -78,7 +78,7 @@ feeds three engine gates and the delay buffer of the fourth::
 Its guides add up to 382 um on M2 to M7 against a bounding box of 114 um,
 with 84 um on M2 and M3. The same holds across the tree. Leaf nets of 40 to
 60 um get 145 to 160 um of guides, so the router's clock wires are about twice
-the Steiner length and partly on thin layers. The platform's figure, which
+the Steiner length. The platform's figure, which
 comes from a correlation on routed designs, carries that detour, and the M5
 figure does not.
 
