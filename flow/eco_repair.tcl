@@ -89,7 +89,7 @@ detailed_placement
 foreach inst $::eco_locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of every net whose pins changed or whose cells moved are taken away
+# Nets whose pins changed or whose cells moved get new guides
 set moved {}
 foreach inst $changed_instances {
   foreach iterm [$inst getITerms] {
@@ -97,7 +97,7 @@ foreach inst $changed_instances {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set moved [$net getName] 1 }
   }
 }
-set rerouted 0
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -109,11 +109,20 @@ foreach net [$block getNets] {
   if {$same && ![dict exists $moved $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
+  incr changed_nets
 }
-puts "ECO: [llength $changed_instances] cells added or resized, $rerouted nets to route again"
+puts "ECO: [llength $changed_instances] cells added or resized, $changed_nets nets with new guides"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
+
+# The whole design is routed again from the guides. Routing only the changed
+# nets among the old wires diverged in run r07, from no violations at 20% of
+# the first pass to 1.9 million at 30%.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
