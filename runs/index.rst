@@ -102,3 +102,12 @@ standard-cell area without the SRAMs.
      - not routed
      - n/a
      - ``r09_release_attempt.rst``
+   * - r10
+     - detailed route, stopped after two passes (tree built with the platform clock estimate)
+     - +6.3 (global route)
+     - n/a
+     - +10.0 (global route, after hold repair)
+     - 0
+     - 11,003 router violations open after the second pass
+     - n/a
+     - ``r10_platform_clock_estimate.rst``

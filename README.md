@@ -19,9 +19,9 @@ sign-off in both modes. It misses setup at SS by 30 ps on 945 endpoints, hold
 at FF by 4.8 ps on 9, the slew limit on 16 pins, the netlist-to-RTL proof and
 the clock tree's own limits at SS. Since then the flow synthesises without
 FSM recoding, holds both resets in shift, isolates the SRAM clock taps from the
-tree and has an ECO script for the routed database (runs r07 and r08), but no
-later run has reached sign-off. Every open item stands in `signoff/pending`
-with its figure.
+tree, builds the tree with the platform's clock wire estimate and has an ECO
+script for the routed database (runs r07 to r10), but no later run has reached
+sign-off. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ with its figure.
 | Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.8% at floorplan, 57.9% final | own check, r06 | met |
 | SLVT share of cells | at most 32% | 3.5% | own check, r06 | met |
 | Hold buffers | under 8% of cell area | 1.6% (3,794 buffers) | own check, r06 | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 94.2 ps, 460.7 ps, 55.6 to 109.5 ps (FF: 60.8 ps skew); with isolated SRAM taps 54.8 ps, 440.5 ps, 45.2 to 67.1 ps at the tree stage with the placement estimate, while one wide top-level leaf makes engine 3 late at global route | own check, r06 and r08 | open |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 94.2 ps, 460.7 ps, 55.6 to 109.5 ps (FF: 60.8 ps skew); a tree built for M5 wires put the engine clock gates 160 ps apart at global route (r09); built with the platform estimate, the tree stage reads 95.9 ps, 523.7 ps, 49.7 to 61.4 ps with that estimate (r10) | own check, r06, r09 and r10 | open |
 | Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes on the final netlist | own check, r06 | met |
 | Four-state reset simulation | no unknown control output | passes | own check, r06 | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r06 | met |
@@ -73,7 +73,8 @@ sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
 modes, SS, TT and FF) and the project's own checks (floorplan and scan
 targets, utilization, SLVT share, hold-buffer share, clock skew and insertion
 delay, scan shift simulation, four-state reset simulation) and the B0
-forecast. It takes about three and a half hours on 15 cores and runs outside CI. Detailed
+forecast. It took about three and a half hours on 15 cores in run r06, and global routing
+now takes about 80 minutes of that in r10. It runs outside CI. Detailed
 routing peaks at 47.3 GB, so it needs a 48 GB machine to itself. Run r06 had a
 swap file beside it, which was barely touched.
 
@@ -85,10 +86,11 @@ metrics` and `make scan-shift` run the own checks, and `make synth`,
 when the content of its inputs changes. `make handoff` collects the hand-off
 views (GDS, netlist, SPEF, SDC, LEF and Liberty for SS and FF) in
 `build/handoff`, with each Liberty view written from the final SDC without its
-driving cells. `make eco` runs the timing ECO on the detailed-routed database
-into `5_2_eco.odb`. It is outside the chain to the final database until its
-detailed route converges (see run r07), and like detailed routing it needs the
-machine to itself.
+driving cells. `make eco` repairs timing on the detailed-routed database and
+then routes the whole design again from the guides into `5_2_eco.odb`, because
+routing only the changed nets diverged in run r07. The whole-design route has
+not run yet, so the stage stays outside the chain to the final database. Like
+detailed routing, it needs the machine to itself.
 
 ## RTL freeze
 
