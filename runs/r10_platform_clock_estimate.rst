@@ -1,6 +1,6 @@
-==============================================
+================================================
 r10: tree built with the platform clock estimate
-==============================================
+================================================
 
 The release build of r09 was continued in place at commit ``d1f0b9c``, in
 which the tree is built and tapped with the platform's clock wire estimate.
