@@ -2,14 +2,21 @@
 r10: tree built with the platform clock estimate
 ================================================
 
-The release build of r09 was continued in place at commit ``d1f0b9c``, in
+The release build of r09 was copied and continued at commit ``d1f0b9c``, in
 which the tree is built and tapped with the platform's clock wire estimate.
 Synthesis, floorplan and placement had the same inputs and were kept, so the
 run started at the tree stage. The question was whether a tree built for
 realistic clock wires ends the long hold repair at global route that stopped
 r08 and r09.
 
-Its placement is r07's (``images/r07_place.png``).
+Its placement is r07's. The picture is its global-routed database
+(``5_1_grt.odb``, drawn by ``flow/place_image.py``), with the tree and the
+repair buffers in place: SRAMs in dark grey with their pin edge in red,
+standard cells in blue, and the placement density caps between SRAM pairs in
+yellow, as the picture script draws them.
+
+.. image:: images/r10_global_route.png
+   :width: 600
 
 Tree stage
 ==========
