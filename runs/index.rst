@@ -111,3 +111,12 @@ standard-cell area without the SRAMs.
      - 11,003 router violations open after the second pass
      - n/a
      - ``r10_platform_clock_estimate.rst``
+   * - r11
+     - final database and full sign-off (release run from a clean checkout)
+     - -22.8 (sign-off)
+     - -0.66
+     - -6.1 (FF, sign-off)
+     - 0
+     - 0
+     - 17,303
+     - ``r11_release.rst``

@@ -32,21 +32,21 @@ sign-off. Every open item stands in `signoff/pending` with its figure.
 | Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r06 | met |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r06 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r06 | met, three survivors listed in r05 |
-| Cells | about 48,000, at most 96,000 | 113,871 after synthesis, 102,473 without buffers and ties | signoff `size`, r06 | open |
-| Setup at SS, 1.111 ns | slack at least 0 | -30.1 ps, 945 endpoints, TNS -8.13 ns (func); the shift-mode reset miss of r06 is gone with the resets held in shift (`--only` on the r06 database, r07) | signoff `slack`, r06 | open |
-| Hold at SS and FF | slack at least 0 | func +6.3 ps at SS, -4.8 ps at FF (9 endpoints), the same in shift | signoff `slack`, r06 and r07 | open |
-| Max transition | 200 ps | 224.2 ps, 16 pins over at SS | signoff `electrical`, r06 | open |
-| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.8% at floorplan, 57.9% final | own check, r06 | met |
-| SLVT share of cells | at most 32% | 3.5% | own check, r06 | met |
-| Hold buffers | under 8% of cell area | 1.6% (3,794 buffers) | own check, r06 | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 94.2 ps, 460.7 ps, 55.6 to 109.5 ps (FF: 60.8 ps skew); a tree built for M5 wires put the engine clock gates 160 ps apart at global route (r09); built with the platform estimate, the tree stage reads 95.9 ps, 523.7 ps, 49.7 to 61.4 ps with that estimate (r10) | own check, r06, r09 and r10 | open |
+| Cells | about 48,000, at most 96,000 | 114,620 after synthesis, 103,110 without buffers and ties | signoff `size`, r11 | open |
+| Setup at SS, 1.111 ns | slack at least 0 | -22.8 ps, 100 endpoints, TNS -0.66 ns (func); shift passes | signoff `slack`, r11 | open |
+| Hold at SS and FF | slack at least 0 | -6.1 ps at FF on 12 endpoints, func and shift | signoff `slack`, r11 | open |
+| Max transition | 200 ps | 235.7 ps, 27 pins over at SS | signoff `electrical`, r11 | open |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.9% at floorplan, 58.2% final | own check, r11 | met |
+| SLVT share of cells | at most 32% | 4.1% | own check, r11 | met |
+| Hold buffers | under 8% of cell area | 2.8% (6,629 buffers) | own check, r11 | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 138.6 ps, 497.4 ps, 40.5 to 112.0 ps (FF: 113.3 ps skew) with the tree built for the platform's clock wire estimate; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r11 and r06 | open |
 | Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes on the final netlist | own check, r06 | met |
 | Four-state reset simulation | no unknown control output | passes | own check, r06 | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r06 | met |
 | Equivalence, structure, crossings | pass | pass | signoff, r06 | met |
-| Netlist against RTL | proved equal | 3,520 of 16,967 registers and 296 macro inputs differ, from FSM recoding and 12 constant registers | signoff `rtl`, r06 | open, fix in the flow since r07, not yet judged on a routed run |
+| Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 | met |
 | Static IR drop per rail | at most 3% | 2.65% | signoff `ir`, r06 | met |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers judged, LVS clean | signoff, r06 | met |
+| Routing, DRC, LVS | clean | 0 router violations, DRC, LVS and routing pass | signoff, r11 | met |
 | B0 forecast | well inside 6% of cells | about 0.5% of cells | own script, r06 | recorded |
 | A0 timing ECO on the routed database | every miss repaired | repair to +10.3 ps setup, +15.0 ps hold and no slew miss on the r06 database; its detailed route does not converge | `make eco`, r07 | open |
 | B0 ECO | pass | not started | | open |
