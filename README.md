@@ -9,19 +9,16 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Routed layout of run r06 from its GDS: twelve SRAMs in two rows, standard cells around them](runs/images/r06_final.png)
+![Routed layout of run r11 from its GDS: twelve SRAMs in two rows, standard cells around them](runs/images/r11_final.png)
 
 The design is **not signed off**. The RTL is frozen, complete at full size and
 passes every testbench run against the reference model, with 99% line and
-branch coverage. Run r06 takes the frozen netlist to a routed database and GDS
-with no router, DRC or LVS faults and 2.65% static IR drop, and runs the whole
-sign-off in both modes. It misses setup at SS by 30 ps on 945 endpoints, hold
-at FF by 4.8 ps on 9, the slew limit on 16 pins, the netlist-to-RTL proof and
-the clock tree's own limits at SS. Since then the flow synthesises without
-FSM recoding, holds both resets in shift, isolates the SRAM clock taps from the
-tree, builds the tree with the platform's clock wire estimate and has an ECO
-script for the routed database (runs r07 to r10), but no later run has reached
-sign-off. Every open item stands in `signoff/pending` with its figure.
+branch coverage. Run r11, one `make signoff` from a clean checkout, takes it
+to a routed GDS with no router, DRC or LVS faults, proves the netlist equal to
+the RTL and runs the whole sign-off in both modes. It misses setup at SS by
+22.8 ps on 100 endpoints, hold at FF by 6.1 ps on 12, the slew limit on 27
+pins, the cell count and the clock tree's own limits at SS. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
