@@ -55,11 +55,58 @@ report_state "routed database, extracted"
 
 lassign [snapshot $block] instances_before nets_before
 
-# Repairs on extracted wires. The route estimate is made first so that the
-# nets that a repair changes are estimated from the incremental global route;
-# the extraction then replaces it on every net.
+# Edits and repairs on extracted wires. The incremental global route gives
+# guides to every net that an edit changes or adds.
 global_route -start_incremental
-estimate_parasitics -global_routing
+
+# Clock pins over the slew limit
+# Repair leaves clock nets alone, so a clock pin at the end of a long leaf wire
+# gets a buffer of the tree's own type halfway along that wire. Timing repair
+# below then works from the new arrival.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set clock_buffers 0
+foreach pin_name [slew_violators] {
+  set slash [string last / $pin_name]
+  set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 931 "Slew violator $pin_name is not in the database."
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found load_x load_y
+  set x [expr {($driver_x + $load_x) / 2 / double([$block getDbUnitsPerMicron])}]
+  set y [expr {($driver_y + $load_y) / 2 / double([$block getDbUnitsPerMicron])}]
+  set master [[$driver getInst] getMaster]
+  insert_buffer -buffer_cell [$master getName] -net [$net getName] \
+    -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] -location [list $x $y] \
+    -buffer_name eco_clock_leaf_$clock_buffers -net_name eco_clock_leaf_net_$clock_buffers
+  puts "ECO: clock pin $pin_name gets [$master getName] at $x $y"
+  incr clock_buffers
+}
+
+# Nets that an edit changes are estimated from placement, since the loaded
+# database holds no global route in memory (EST-0005). The extraction then
+# replaces that estimate on every other net.
+estimate_parasitics -placement
 read_extracted $spef
 report_state "before repair: extracted wires over the route estimate"
 
@@ -113,23 +160,4 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $changed_instances] cells added or resized, $changed_nets nets with new guides"
 global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
-
-# The whole design is routed again from the guides. Routing only the changed
-# nets among the old wires diverged in run r07, from no violations at 20% of
-# the first pass to 1.9 million at 30%.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 930 "The ECO left nets unrouted."
-}
-
-extract $spef
-report_state "after the ECO's routing, extracted"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

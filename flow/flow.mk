@@ -31,8 +31,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/place.mk flow/release_density_ca
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk
-FINISH_INPUTS = $(FLOW_STAMPS)/route flow/finish.mk flow/final_prepare.tcl
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.mk flow/eco_repair.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/eco flow/finish.mk flow/final_prepare.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.mk flow/eco_repair.tcl flow/eco_route.tcl
 
 # Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
 # The stamp holds the hash of the inputs that the stage last completed with.
@@ -97,19 +97,22 @@ route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(DONT_USE_BASE) $(ROUTE_CORES),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Timing ECO on the detailed-routed database, into 5_2_eco.odb. It is not yet
-# part of the chain to the final database, because its detailed route did not
-# converge in its first trial (run r07). It needs the machine's memory, like
+# Timing ECO on the detailed-routed database: repair on extracted wires into
+# 5_2_eco_placed.odb, then route and fill into 5_2_eco.odb and 5_route.odb,
+# which the finish stage reads. Its routing needs the machine's memory, like
 # the route stage.
 include flow/eco.mk
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ROUTE_CORES),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) run \
-	    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco \
-	    ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_eco.odb)
+	    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair \
+	    ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_eco_placed.odb && \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) run \
+	    RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route \
+	    ECO_INPUT=5_2_eco_placed.odb ECO_OUTPUT=5_2_eco.odb)
 
 # Final database, netlist, SPEF and GDS
-finish: route
+finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(DONT_USE_BASE),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
