@@ -24,11 +24,11 @@ stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | signoff `goals`, r06 | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `goals`, r06 | met in RTL simulation |
-| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r06 | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r06 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r06 | met, three survivors listed in r05 |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | signoff `goals`, r11 | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `goals`, r11 | met in RTL simulation |
+| Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r11 | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r11 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r11 | met, three survivors listed in r05 |
 | Cells | about 48,000, at most 96,000 | 114,620 after synthesis, 103,110 without buffers and ties | signoff `size`, r11 | open |
 | Setup at SS, 1.111 ns | slack at least 0 | -22.8 ps, 100 endpoints, TNS -0.66 ns (func); shift passes | signoff `slack`, r11 | open |
 | Hold at SS and FF | slack at least 0 | -6.1 ps at FF on 12 endpoints, func and shift | signoff `slack`, r11 | open |
@@ -37,14 +37,14 @@ stands in `signoff/pending` with its figure.
 | SLVT share of cells | at most 32% | 4.1% | own check, r11 | met |
 | Hold buffers | under 8% of cell area | 2.8% (6,629 buffers) | own check, r11 | met |
 | Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 138.6 ps, 497.4 ps, 40.5 to 112.0 ps (FF: 113.3 ps skew) with the tree built for the platform's clock wire estimate; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r11 and r06 | open |
-| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59, shift simulation passes on the final netlist | own check, r06 | met |
-| Four-state reset simulation | no unknown control output | passes | own check, r06 | met |
-| Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r06 | met |
-| Equivalence, structure, crossings | pass | pass | signoff, r06 | met |
+| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 (16,160 flops), shift simulation passes on the final netlist | own check, r11 | met |
+| Four-state reset simulation | no unknown control output | passes | own check, r11 | met |
+| Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 | met |
+| Equivalence, structure, crossings | pass | pass | signoff, r11 | met |
 | Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 | met |
-| Static IR drop per rail | at most 3% | 2.65% | signoff `ir`, r06 | met |
+| Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r11 | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC, LVS and routing pass | signoff, r11 | met |
-| B0 forecast | well inside 6% of cells | about 0.5% of cells | own script, r06 | recorded |
+| B0 forecast | well inside 6% of cells | about 0.55% of cells | own script, r11 | recorded |
 | A0 timing ECO on the routed database | every miss repaired | repair to +10.3 ps setup, +15.0 ps hold and no slew miss on the r06 database; its detailed route does not converge | `make eco`, r07 | open |
 | B0 ECO | pass | not started | | open |
 
@@ -70,10 +70,11 @@ sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
 modes, SS, TT and FF) and the project's own checks (floorplan and scan
 targets, utilization, SLVT share, hold-buffer share, clock skew and insertion
 delay, scan shift simulation, four-state reset simulation) and the B0
-forecast. It took about three and a half hours on 15 cores in run r06, and global routing
-now takes about 80 minutes of that in r10. It runs outside CI. Detailed
-routing peaks at 47.3 GB, so it needs a 48 GB machine to itself. Run r06 had a
-swap file beside it, which was barely touched.
+forecast. In run r11 it took 7 h 40 min on 15 cores: 5 h 27 min of flow, of
+which detailed routing took 2 h 6 min and global routing with its repair 1 h
+36 min, then 1 h 50 min of sign-off and 22 min of own checks. It runs outside
+CI. Detailed routing peaks at 47.5 GB, so it needs a 48 GB machine to itself.
+Run r11 had a swap file beside it, which stayed unused.
 
 Other targets: `make cases` writes the test cases again, `make bench`,
 `make mutants` and `make coverage` run those sign-off checks alone, `make
