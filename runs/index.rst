@@ -120,3 +120,12 @@ standard-cell area without the SRAMs.
      - 0
      - 17,303
      - ``r11_release.rst``
+   * - r12
+     - final database and full sign-off after the A0 timing ECO on r11's database
+     - -6.2 (sign-off)
+     - -0.03
+     - -10.8 (FF, sign-off)
+     - 0
+     - 0
+     - 17,686
+     - ``r12_a0_eco.rst``

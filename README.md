@@ -9,16 +9,17 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Routed layout of run r11 from its GDS: twelve SRAMs in two rows, standard cells around them](runs/images/r11_final.png)
+![Routed layout of run r12 from its GDS: twelve SRAMs in two rows, standard cells around them](runs/images/r12_final.png)
 
 The design is **not signed off**. The RTL is frozen, complete at full size and
 passes every testbench run against the reference model, with 99% line and
 branch coverage. Run r11, one `make signoff` from a clean checkout, takes it
 to a routed GDS with no router, DRC or LVS faults, proves the netlist equal to
-the RTL and runs the whole sign-off in both modes. It misses setup at SS by
-22.8 ps on 100 endpoints, hold at FF by 6.1 ps on 12, the slew limit on 27
-pins, the cell count and the clock tree's own limits at SS. Every open item
-stands in `signoff/pending` with its figure.
+the RTL and runs the whole sign-off in both modes. Run r12 adds the timing ECO
+on that routed database, which now ends the flow. After it, setup at SS misses
+by 6.2 ps on 13 endpoints, hold at FF by 10.8 ps on 20, and the slew limit on
+2 pins. The cell count and the clock tree's own limits are missed as well.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -30,13 +31,13 @@ stands in `signoff/pending` with its figure.
 | Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r11 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r11 | met, three survivors listed in r05 |
 | Cells | about 48,000, at most 96,000 | 114,620 after synthesis, 103,110 without buffers and ties | signoff `size`, r11 | open |
-| Setup at SS, 1.111 ns | slack at least 0 | -22.8 ps, 100 endpoints, TNS -0.66 ns (func); shift passes | signoff `slack`, r11 | open |
-| Hold at SS and FF | slack at least 0 | -6.1 ps at FF on 12 endpoints, func and shift | signoff `slack`, r11 | open |
-| Max transition | 200 ps | 235.7 ps, 27 pins over at SS | signoff `electrical`, r11 | open |
-| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.9% at floorplan, 58.2% final | own check, r11 | met |
-| SLVT share of cells | at most 32% | 4.1% | own check, r11 | met |
-| Hold buffers | under 8% of cell area | 2.8% (6,629 buffers) | own check, r11 | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 138.6 ps, 497.4 ps, 40.5 to 112.0 ps (FF: 113.3 ps skew) with the tree built for the platform's clock wire estimate; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r11 and r06 | open |
+| Setup at SS, 1.111 ns | slack at least 0 | -6.2 ps, 13 endpoints, TNS -34 ps (func); shift passes | signoff `slack`, r12 | open |
+| Hold at SS and FF | slack at least 0 | -10.8 ps at FF on 20 endpoints and -0.8 ps at SS on 1, func and shift | signoff `slack`, r12 | open |
+| Max transition | 200 ps | 220.9 ps, 2 pins over at SS | signoff `electrical`, r12 | open |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.9% at floorplan, 58.4% final | own check, r12 | met |
+| SLVT share of cells | at most 32% | 4.1% | own check, r12 | met |
+| Hold buffers | under 8% of cell area | 3.3% (7,498 buffers) | own check, r12 | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 128.1 ps, 488.1 ps, 41.9 to 103.5 ps (FF: 96.0 ps skew) with the tree built for the platform's clock wire estimate; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r12 and r06 | open |
 | Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 (16,160 flops), shift simulation passes on the final netlist | own check, r11 | met |
 | Four-state reset simulation | no unknown control output | passes | own check, r11 | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 | met |
@@ -44,8 +45,8 @@ stands in `signoff/pending` with its figure.
 | Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 | met |
 | Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r11 | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC, LVS and routing pass | signoff, r11 | met |
-| B0 forecast | well inside 6% of cells | about 0.55% of cells | own script, r11 | recorded |
-| A0 timing ECO on the routed database | every miss repaired | repair to +10.3 ps setup, +15.0 ps hold and no slew miss on the r06 database; its detailed route does not converge | `make eco`, r07 | open |
+| B0 forecast | well inside 6% of cells | about 0.11% of cells | own script, r12 | recorded |
+| A0 timing ECO on the routed database | every miss repaired | repair to +10.0 ps setup, +15.0 ps hold and 1 slew miss on r11's wires; after its whole-design route, the misses above | `make eco`, r12 | open |
 | B0 ECO | pass | not started | | open |
 
 The runs are described in `runs/`. Sign-off figures come from
@@ -70,25 +71,25 @@ sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
 modes, SS, TT and FF) and the project's own checks (floorplan and scan
 targets, utilization, SLVT share, hold-buffer share, clock skew and insertion
 delay, scan shift simulation, four-state reset simulation) and the B0
-forecast. In run r11 it took 7 h 40 min on 15 cores: 5 h 27 min of flow, of
+forecast. In run r11, before the ECO joined the chain, it took 7 h 40 min on 15 cores: 5 h 27 min of flow, of
 which detailed routing took 2 h 6 min and global routing with its repair 1 h
 36 min, then 1 h 50 min of sign-off and 22 min of own checks. It runs outside
 CI. Detailed routing peaks at 47.5 GB, so it needs a 48 GB machine to itself.
-Run r11 had a swap file beside it, which stayed unused.
+Run r11 had a swap file beside it, which stayed unused. The ECO stage adds about 2 h 30 min (run r12).
 
 Other targets: `make cases` writes the test cases again, `make bench`,
 `make mutants` and `make coverage` run those sign-off checks alone, `make
 metrics` and `make scan-shift` run the own checks, and `make synth`,
 `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`,
-`make route` and `make finish` run the flow stages. A stage runs again only
+`make route`, `make eco` and `make finish` run the flow stages. A stage runs again only
 when the content of its inputs changes. `make handoff` collects the hand-off
 views (GDS, netlist, SPEF, SDC, LEF and Liberty for SS and FF) in
 `build/handoff`, with each Liberty view written from the final SDC without its
-driving cells. `make eco` repairs timing on the detailed-routed database and
-then routes the whole design again from the guides into `5_2_eco.odb`, because
-routing only the changed nets diverged in run r07. The whole-design route has
-not run yet, so the stage stays outside the chain to the final database. Like
-detailed routing, it needs the machine to itself.
+driving cells. `make eco` repairs timing on the detailed-routed database with its extracted
+wires, then routes the whole design again from the guides, because routing
+only the changed nets diverged in run r07. The finish stage reads its
+result. It took 2 h 28 min in run r12, and like detailed routing it needs
+the machine to itself.
 
 ## RTL freeze
 
