@@ -153,6 +153,13 @@ gates whose leaves differ.
 What was not checked
 ====================
 
+The sign-off run had not ended when the session had to stop, after 2 h 27
+min. By then it had not reported ``macros``, ``routing``, ``ir``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults`` or
+``record``, so ``runs/signoff.csv`` still holds r11's figures, and the
+README keeps r11's results for routing and IR drop. The detailed router
+itself ended with no violation, and DRC and LVS passed.
+
 The ``lock`` check reported that nothing was compared, as in r11, because the
 clone does not hold the specification's locked limits. ``signoff run --only
 lock`` in the work checkout, whose ``signoff/`` folder is the same, passed (2
