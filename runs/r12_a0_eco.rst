@@ -153,15 +153,28 @@ gates whose leaves differ.
 What was not checked
 ====================
 
-The sign-off run had not ended when the session had to stop, after 2 h 27
-min. By then it had not reported ``macros``, ``routing``, ``ir``, ``clocks``,
-``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults`` or
-``record``, so ``runs/signoff.csv`` still holds r11's figures, and the
-README keeps r11's results for routing and IR drop. The detailed router
-itself ended with no violation, and DRC and LVS passed.
+The first sign-off run had not ended when the session had to stop, after 2 h
+27 min. In the next session ``make signoff SIGNOFF_FLAGS="--record -j 8"``
+ran again in the same clone, updated to commit ``1cd3c58`` (records and
+``signoff/pending`` only). Every flow stage reported its inputs unchanged, so
+it ran the whole sign-off on the same final database, at 8 cores beside the
+r13 trial, in 11,644 s. It ended::
+
+    PASS  routing      6 of 6 items passed     0 of 130652 signal nets open, 0 violations, 0 shorts
+    PASS  ir           2 of 2 items passed     VDD 2.4831 %, VSS 2.6607 % (at most 3)
+    PASS  macros, exceptions, clocks, constrained, sdc, goals
+    OPEN  faults       6 of 7 items passed     metrics_clock: the command fails without the fault
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN qrt (not signed off): 24 passed; open: size, slack, electrical, faults;
+                 not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The slack, electrical and size lines were the same as in the first run, and
+every failed item is on the pending list. ``runs/signoff.csv`` now holds
+r12's figures. The wire length is 1,057,623 um with 1,556,904 vias.
 
 The ``lock`` check reported that nothing was compared, as in r11, because the
 clone does not hold the specification's locked limits. ``signoff run --only
 lock`` in the work checkout, whose ``signoff/`` folder is the same, passed (2
-of 2 items). The own checks ran beside the sign-off run, from their make
-targets, and not after it as ``make signoff`` orders them.
+of 2 items). The own checks figures above come from the first session, where they ran
+beside the sign-off run from their make targets; the second ``make signoff``
+ran them again after the sign-off (see below).

@@ -16,10 +16,12 @@ passes every testbench run against the reference model, with 99% line and
 branch coverage. Run r11, one `make signoff` from a clean checkout, takes it
 to a routed GDS with no router, DRC or LVS faults, proves the netlist equal to
 the RTL and runs the whole sign-off in both modes. Run r12 adds the timing ECO
-on that routed database, which now ends the flow. After it, setup at SS misses
-by 6.2 ps on 13 endpoints, hold at FF by 10.8 ps on 20, and the slew limit on
-2 pins. The cell count and the clock tree's own limits are missed as well.
-Every open item stands in `signoff/pending` with its figure.
+on that routed database, which now ends the flow, and its complete sign-off
+run reads SIGNOFF OPEN: 24 checks pass, and `size`, `slack`, `electrical` and
+`faults` are open. After the ECO, setup at SS misses by 6.2 ps on 13
+endpoints, hold at FF by 10.8 ps on 20, and the slew limit on 2 pins. The
+cell count and the clock tree's own limits are missed as well. Every open
+item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ Every open item stands in `signoff/pending` with its figure.
 | Bench runs against the model | all pass | 10 of 10 | signoff `bench`, r11 | met |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | signoff `coverage`, r11 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, r11 | met, three survivors listed in r05 |
-| Cells | about 48,000, at most 96,000 | 114,620 after synthesis, 103,110 without buffers and ties | signoff `size`, r11 | open |
+| Cells | about 48,000, at most 96,000 | 114,617 after synthesis, 103,110 without buffers and ties | signoff `size`, r12 | open |
 | Setup at SS, 1.111 ns | slack at least 0 | -6.2 ps, 13 endpoints, TNS -34 ps (func); shift passes | signoff `slack`, r12 | open |
 | Hold at SS and FF | slack at least 0 | -10.8 ps at FF on 20 endpoints and -0.8 ps at SS on 1, func and shift | signoff `slack`, r12 | open |
 | Max transition | 200 ps | 220.9 ps, 2 pins over at SS | signoff `electrical`, r12 | open |
@@ -43,8 +45,8 @@ Every open item stands in `signoff/pending` with its figure.
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 | met |
 | Equivalence, structure, crossings | pass | pass | signoff, r11 | met |
 | Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 | met |
-| Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r11 | met |
-| Routing, DRC, LVS | clean | 0 router violations, DRC, LVS and routing pass | signoff, r11 | met |
+| Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r12 | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts on 130,652 nets; DRC and LVS pass | signoff, r12 | met |
 | B0 forecast | well inside 6% of cells | about 0.11% of cells | own script, r12 | recorded |
 | A0 timing ECO on the routed database | every miss repaired | repair to +10.0 ps setup, +15.0 ps hold and 1 slew miss on r11's wires; after its whole-design route, the misses above | `make eco`, r12 | open |
 | B0 ECO | pass | not started | | open |
