@@ -5,13 +5,8 @@ load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/eco_extracted.spef
-
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_extracted $spef
-}
+# Written from the same database by flow/eco_extract.tcl
+set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
 proc read_extracted {spef} {
   foreach corner $::env(CORNERS) {
@@ -49,8 +44,7 @@ proc snapshot {block} {
 
 # Extraction with the platform's rules gave sign-off's slack to 0.02 ps on
 # run r06, so the repair starts from the figures that sign-off will judge.
-define_process_corner -ext_model_index 0 X
-extract $spef
+read_extracted $spef
 report_state "routed database, extracted"
 
 lassign [snapshot $block] instances_before nets_before

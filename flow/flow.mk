@@ -7,6 +7,8 @@ NUM_CORES ?= 8
 # Detailed routing runs alone on the machine, so it takes 14 threads. The count
 # is fixed so that the routing repeats.
 ROUTE_CORES ?= 14
+# The timing ECO changes a few thousand nets and runs beside other work.
+ECO_CORES ?= 8
 FLOW_WORK := build/flow/$(FLOW_RUN)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrt/base
@@ -32,7 +34,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.t
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk
 FINISH_INPUTS = $(FLOW_STAMPS)/eco flow/finish.mk flow/final_prepare.tcl
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.mk flow/eco_repair.tcl flow/eco_route.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.mk flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl
 
 # Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
 # The stamp holds the hash of the inputs that the stage last completed with.
@@ -97,17 +99,20 @@ route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(DONT_USE_BASE) $(ROUTE_CORES),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Timing ECO on the detailed-routed database: repair on extracted wires into
-# 5_2_eco_placed.odb, then route and fill into 5_2_eco.odb and 5_route.odb,
-# which the finish stage reads. Its routing needs the machine's memory, like
-# the route stage.
+# Timing ECO on the detailed-routed database: extraction into a SPEF, repair on
+# those wires into 5_2_eco_placed.odb, then route the changed nets and fill
+# into 5_2_eco.odb and 5_route.odb, which the finish stage reads. Its routing
+# needs the machine's memory, like the route stage.
 include flow/eco.mk
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ROUTE_CORES),\
-	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) run \
+	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES),\
+	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
+	    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract \
+	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef && \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair \
-	    ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_eco_placed.odb && \
-	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) run \
+	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef ECO_OUTPUT=5_2_eco_placed.odb && \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route \
 	    ECO_INPUT=5_2_eco_placed.odb ECO_OUTPUT=5_2_eco.odb)
 
