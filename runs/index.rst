@@ -129,3 +129,12 @@ standard-cell area without the SRAMs.
      - 0
      - 17,686
      - ``r12_a0_eco.rst``
+   * - r13
+     - ECO trial on r11's database: extraction in its own session, then routing that keeps old wires; stopped in detailed routing
+     - n/a (+10.0 after repair, estimated)
+     - n/a
+     - n/a (+15.0 after repair, estimated)
+     - not reported by the incremental global route
+     - 4,704 router violations after the third pass, stopped
+     - n/a
+     - ``r13_eco_clock_wires.rst``

@@ -175,6 +175,10 @@ r12's figures. The wire length is 1,057,623 um with 1,556,904 vias.
 The ``lock`` check reported that nothing was compared, as in r11, because the
 clone does not hold the specification's locked limits. ``signoff run --only
 lock`` in the work checkout, whose ``signoff/`` folder is the same, passed (2
-of 2 items). The own checks figures above come from the first session, where they ran
+of 2 items). The own-check figures above come from the first session, where they ran
 beside the sign-off run from their make targets; the second ``make signoff``
-ran them again after the sign-off (see below).
+ran them again after the sign-off and gave the same figures. It ended with
+``6 passed, 1 failed``: the floorplan check, the sign-off run (exit 0 on
+SIGNOFF OPEN), scan shift, the four-state simulation and the B0 forecast
+passed, and ``metrics`` failed on the clock check alone, which stands in
+``signoff/pending`` as ``clock_tree``.

@@ -48,7 +48,7 @@ item stands in `signoff/pending` with its figure.
 | Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r12 | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts on 130,652 nets; DRC and LVS pass | signoff, r12 | met |
 | B0 forecast | well inside 6% of cells | about 0.11% of cells | own script, r12 | recorded |
-| A0 timing ECO on the routed database | every miss repaired | repair to +10.0 ps setup, +15.0 ps hold and 1 slew miss on r11's wires; after its whole-design route, the misses above | `make eco`, r12 | open |
+| A0 timing ECO on the routed database | every miss repaired | repair to +10.0 ps setup, +15.0 ps hold and 1 slew miss on r11's wires; after its whole-design route, the misses above; run r13, which keeps the clock nets' wires, was stopped in its detailed route | `make eco`, r12 and r13 | open |
 | B0 ECO | pass | not started | | open |
 
 The runs are described in `runs/`. Sign-off figures come from
@@ -77,7 +77,8 @@ forecast. In run r11, before the ECO joined the chain, it took 7 h 40 min on 15 
 which detailed routing took 2 h 6 min and global routing with its repair 1 h
 36 min, then 1 h 50 min of sign-off and 22 min of own checks. It runs outside
 CI. Detailed routing peaks at 47.5 GB, so it needs a 48 GB machine to itself.
-Run r11 had a swap file beside it, which stayed unused. The ECO stage adds about 2 h 30 min (run r12).
+Run r11 had a swap file beside it, which stayed unused. The ECO stage added 2 h 28 min
+(run r12), and r12's whole sign-off run took 3 h 14 min at 8 cores beside another run.
 
 Other targets: `make cases` writes the test cases again, `make bench`,
 `make mutants` and `make coverage` run those sign-off checks alone, `make
@@ -88,10 +89,15 @@ when the content of its inputs changes. `make handoff` collects the hand-off
 views (GDS, netlist, SPEF, SDC, LEF and Liberty for SS and FF) in
 `build/handoff`, with each Liberty view written from the final SDC without its
 driving cells. `make eco` repairs timing on the detailed-routed database with its extracted
-wires, then routes the whole design again from the guides, because routing
-only the changed nets diverged in run r07. The finish stage reads its
-result. It took 2 h 28 min in run r12, and like detailed routing it needs
-the machine to itself.
+wires and routes again, and the finish stage reads its result. It extracts in
+a session of its own, because extraction re-encodes the wires in memory (run
+r13). At this commit it keeps the clock nets' wires and routes every other
+net again from its guides, so that the clock arrivals that the repair timed
+stay as they were. That stage has not yet run to its end: run r13 was stopped
+during its detailed route. The figures of run r12 come
+from the stage of commit `2c2cab8`, which routed the whole design again, the
+clock nets too (2 h 28 min). Like detailed routing, the stage needs the
+machine's memory.
 
 ## RTL freeze
 
