@@ -84,7 +84,7 @@ was 43.3 GB.
 Where the run stopped
 =====================
 
-The run was stopped in its fourth pass, at 03:20 UTC on 25 December 2026,
+The run was stopped in its fourth pass, at 03:14 UTC on 25 December 2026,
 after about 4 h of detailed routing, so that this record could land. The
 second and third passes ended with fewer violations than r12's route, but
 the route had not ended, and nothing after it (fill, finish stage,
