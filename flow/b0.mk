@@ -3,14 +3,16 @@
 B0_WORK := build/flow/b0
 B0_STAMPS := $(B0_WORK)/stamps
 B0_RESULTS := $(B0_WORK)/results/asap7/qrt/base
+B0_LOGS := $(B0_WORK)/logs/asap7/qrt/base
 B0_START_ODB := $(FLOW_RESULTS)/6_final.odb
 B0_START_SPEF := $(FLOW_RESULTS)/6_final.spef
 
 # Margins over the B0 constraints (ps, slew in % of its limit). The A0
 # forecast counts endpoints under 10 ps of A0 hold slack, which is 5 ps under
 # B0's uncertainty, so a 5 ps hold margin repairs the endpoints that it lists.
-# Changed nets are estimated from placement until they are routed, so setup
-# keeps the A0 ECO's 10 ps and slew is repaired to 126 ps.
+# Setup is held to 10 ps over the estimate, not the A0 ECO's 30 ps, because a
+# larger margin resizes cells on A0 paths that B0 does not touch and spends the
+# change budget. Slew is repaired to 126 ps.
 B0_SETUP_MARGIN ?= 10
 B0_HOLD_MARGIN ?= 5
 B0_SLEW_MARGIN ?= 10
@@ -21,7 +23,7 @@ B0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 B0_SDC_FILES = $(SDC_FILES) $(wildcard flow/constraints/b0/*.sdc)
 B0_REPAIR_INPUTS = $(FLOW_STAMPS)/finish flow/b0.mk flow/b0_repair.tcl $(B0_SDC_FILES)
-B0_ROUTE_INPUTS = $(B0_STAMPS)/b0_repair flow/eco_route.tcl
+B0_ROUTE_INPUTS = $(B0_STAMPS)/b0_repair flow/eco_access.tcl flow/eco_route.tcl
 B0_FINISH_INPUTS = $(B0_STAMPS)/b0_route flow/finish.mk flow/final_prepare.tcl
 
 # The same stage runner as the A0 flow, with the stamps of B0
@@ -50,12 +52,11 @@ b0-repair: finish
 	    B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
 	    B0_OUTPUT=5_2_eco_placed.odb B0_OUTPUT_SDC=5_1_grt.sdc)
 
-# Changed nets are routed by the A0 ECO route, which keeps the clock wires
-# and fills again. It needs the machine's memory, like the A0 route.
+# Changed nets are routed as in the A0 ECO, which keeps the clock wires and
+# fills again. It needs the machine's memory, like the A0 route.
 b0-route: b0-repair
 	$(call b0_stage,b0_route,$(B0_ROUTE_INPUTS),$(ROUTE_CORES),\
-	  $(B0_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
-	    RUN_LOG_NAME_STEM=b0_route ECO_INPUT=5_2_eco_placed.odb ECO_OUTPUT=5_2_eco.odb && \
+	  $(call eco_route_attempts,$(B0_ORFS) NUM_CORES=$(ROUTE_CORES),$(B0_RESULTS),$(B0_LOGS),5_2_eco_placed.odb,b0) && \
 	  cp $(B0_RESULTS)/5_1_grt.sdc $(B0_RESULTS)/5_route.sdc)
 
 # Final database, netlist, SPEF and GDS of B0

@@ -174,7 +174,7 @@ foreach net [$block getNets] {
   set same [expr {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]}]
   if {$same && ![dict exists $touched $name]} continue
   if {[$net getSigType] eq "CLOCK"} {
-    utl::error FLW 941 "Clock net $name was changed by the repair."
+    utl::error FLW 950 "Clock net $name was changed by the repair."
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

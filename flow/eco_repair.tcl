@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# load_design leaves the dont-use list out, and without it the r12 and r17
+# repairs took HB4xp67 hold buffers and SLVT scan flops.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 # Written from the same database by flow/eco_extract.tcl
 set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)

@@ -58,7 +58,7 @@ check_sdc = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) \
 	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb \
 	CHECK_ENDPOINTS=$(if $(filter shift,$(1)),0,1)
 
-.PHONY: synth floorplan global_place place cts grt route eco finish flow-check early place-image b0-forecast bumps handoff
+.PHONY: synth floorplan global_place place_legal place cts grt route eco finish flow-check early place-image b0-forecast bumps handoff
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(DONT_USE_SYNTH) $(NUM_CORES),\
@@ -101,15 +101,30 @@ route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(DONT_USE_BASE) $(ROUTE_CORES),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Timing ECO on the detailed-routed database: extraction into a SPEF, repair on
-# those wires into 5_2_eco_placed.odb, pin access into 5_2_eco_access.odb, then
-# route the changed nets and fill into 5_2_eco.odb and 5_route.odb, which the
-# finish stage reads. Its routing needs the machine's memory, like the route
-# stage. A route attempt that stops on DRT-1231 lists the nets on those pins in
-# eco_rerouted_nets.txt and ends with FLW-0933, and the next attempt routes
-# them again.
-include flow/eco.mk
+# Pin access on a repaired database, then its route in attempts. An attempt
+# that stops on DRT-1231 lists the nets on those pins in eco_rerouted_nets.txt
+# and ends with FLW-0933, and the next attempt routes them again.
+# $(1) ORFS command, $(2) results folder, $(3) logs folder, $(4) repaired
+# database, $(5) log name
 ECO_ROUTE_ATTEMPTS ?= 6
+define eco_route_attempts
+  $(1) run RUN_SCRIPT=$(abspath flow/eco_access.tcl) RUN_LOG_NAME_STEM=$(5)_access \
+    ECO_INPUT=$(4) ECO_OUTPUT=5_2_eco_access.odb && \
+  rm -f $(2)/eco_rerouted_nets.txt && \
+  attempt=1 && \
+  until $(1) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(5)_route_$$attempt \
+      ECO_INPUT=5_2_eco_access.odb ECO_OUTPUT=5_2_eco.odb; do \
+    grep -q FLW-0933 $(3)/$(5)_route_$$attempt.log && \
+      [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
+    attempt=$$(($$attempt + 1)); \
+  done
+endef
+
+# Timing ECO on the detailed-routed database: extraction into a SPEF, repair on
+# those wires into 5_2_eco_placed.odb, then pin access and the route of the
+# changed nets into 5_2_eco.odb, and fill into 5_route.odb, which the finish
+# stage reads. Its routing needs the machine's memory, like the route stage.
+include flow/eco.mk
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES),\
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
@@ -118,32 +133,32 @@ eco: route
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair \
 	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef ECO_OUTPUT=5_2_eco_placed.odb && \
-	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
-	    RUN_SCRIPT=$(abspath flow/eco_access.tcl) RUN_LOG_NAME_STEM=5_2_eco_access \
-	    ECO_INPUT=5_2_eco_placed.odb ECO_OUTPUT=5_2_eco_access.odb && \
-	  rm -f $(FLOW_RESULTS)/eco_rerouted_nets.txt && \
-	  attempt=1 && \
-	  until $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
-	      RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt \
-	      ECO_INPUT=5_2_eco_access.odb ECO_OUTPUT=5_2_eco.odb; do \
-	    grep -q FLW-0933 $(FLOW_LOGS)/5_2_eco_route_$$attempt.log && \
-	      [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
-	    attempt=$$((attempt + 1)); \
-	  done)
+	  $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
+	    $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco_placed.odb,5_2_eco))
 
 # Final database, netlist, SPEF and GDS
 finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(DONT_USE_BASE),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
+# Database that the floorplan check and the early sign-off read. CI gives the
+# legalised global placement (CHECK_STAGE=3_3_place_legal), which holds the
+# stitched chains and the placed pins, and so skips the placement repair.
+CHECK_STAGE ?= 3_place
+CHECK_AFTER := $(if $(filter 3_3_place_legal,$(CHECK_STAGE)),place_legal,place)
+
+place_legal: global_place
+	$(call run_stage,place_legal,$(FLOW_STAMPS)/global_place flow/legalize.tcl flow/release_density_caps.tcl,,\
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/legalize.tcl) RUN_LOG_NAME_STEM=3_3_place_legal)
+
 # Floorplan and scan targets on the placed database
-flow-check: place
+flow-check: $(CHECK_AFTER)
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.py) RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) FLOORPLAN_RECORD=$(abspath $(FLOW_RESULTS)/floorplan.json)
+	  CHECK_ODB=$(abspath $(FLOW_RESULTS)/$(CHECK_STAGE).odb) FLOORPLAN_RECORD=$(abspath $(FLOW_RESULTS)/floorplan.json)
 
 # The report is copied beside the run because every sign-off run empties its folder.
-early: place
-	signoff run signoff/qrt.toml --early $(FLOW_RESULTS)/3_place.odb; status=$$?; \
+early: $(CHECK_AFTER)
+	signoff run signoff/qrt.toml --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb; status=$$?; \
 	  cp build/signoff/qrt.early/report.json $(FLOW_WORK)/early_report.json; exit $$status
 
 place-image: place

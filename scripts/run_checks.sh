@@ -45,7 +45,8 @@ sign_off() {
 flow() {
   export NUM_CORES=$flow_cores
   local target placed=1 status=0
-  for target in synth floorplan global_place place; do
+  export CHECK_STAGE=3_3_place_legal
+  for target in synth floorplan global_place place_legal; do
     if [ $placed = 1 ]; then
       step $target make $target || placed=0
     else

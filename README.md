@@ -72,21 +72,24 @@ and `runs/signoff.csv` holds the main ones (written by `signoff run --record`).
 make check
 ```
 
-This runs, side by side, the flow through placement followed by the floorplan
-and scan check and `signoff run --early` on the placed database, and beside
-it the model's unit tests with the check that the committed test cases equal
-the generator's output, `signoff run signoff/qrt.toml --only lock,design,bench`,
-the mutant and coverage checks, the four-state reset simulation and the unit
-testbenches under Verilator (`tb/unit/run.sh`, about three minutes on three
-threads). Each
-branch keeps its log in `build/checks/`, a failed branch fails the run, and
-the run ends with a table of branch and step times. The total is the flow
-branch's time: about 75 minutes in a dry run of commit f4ba67f with an
-empty HOME, on a machine shared with a global route (4,450 s: synthesis
-906 s, floorplan 217 s, global placement 1,899 s, placement 1,138 s, the
-floorplan check 38 s and `--early` 252 s), while the other branches ended
-within 10 minutes (mutants 542 s, unit testbenches 341 s). CI calls it from
-`.ci/run`.
+This runs, side by side, the flow through global placement, a legalised copy
+of it (`make place_legal`, 39 s) and on that copy the floorplan and scan check
+and `signoff run --early`, and beside it the model's unit tests with the check
+that the committed test cases equal the generator's output, `signoff run
+signoff/qrt.toml --only lock,design,bench`, the mutant and coverage checks,
+the four-state reset simulation and the unit testbenches under Verilator
+(`tb/unit/run.sh`, about three minutes on three threads). Each branch keeps
+its log in `build/checks/`, a failed branch fails the run, and the run ends
+with a table of branch and step times. The total is the flow branch's time.
+In a dry run of commit f4ba67f with an empty HOME, on a machine shared with a
+global route, it took 4,450 s (synthesis 906 s, floorplan 217 s, global
+placement 1,899 s, placement 1,138 s, the floorplan check 38 s and `--early`
+252 s), while the other branches ended within 10 minutes (mutants 542 s, unit
+testbenches 341 s). The placement stage's timing repair (1,138 s there) has
+since left CI, because it changes no keep-out, pin or chain that the checks
+judge, which brings the flow branch near 56 minutes. Global placement is most
+of what remains, since its routability mode estimates the routing twelve
+times on 115,000 cells. CI calls it from `.ci/run`.
 
 `make signoff` rebuilds everything from the sources and runs the full
 sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
