@@ -7,8 +7,8 @@ NUM_CORES ?= 8
 # Detailed routing runs alone on the machine, so it takes 14 threads. The count
 # is fixed so that the routing repeats.
 ROUTE_CORES ?= 14
-# The timing ECO changes a few thousand nets and runs beside other work.
-ECO_CORES ?= 8
+# The timing ECO's route also runs alone and takes as long as a whole route.
+ECO_CORES ?= 14
 FLOW_WORK := build/flow/$(FLOW_RUN)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrt/base
