@@ -456,14 +456,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the global route, as the taps were chosen, so that hold is fixed
-# against the clock arrivals that the route will give.
+# Repair on the placement estimate. The global route above keeps some
+# overflow, and in run r20 it read -247.9 ps of setup on 4,599 endpoints,
+# after which repair_timing stopped with EST-0104 (inconsistent parasitics
+# state) in its incremental route. The global-route stage repairs on a full
+# route with no overflow.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_helper
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
 check_placement -verbose
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
