@@ -192,3 +192,21 @@ standard-cell area without the SRAMs.
      - not run
      - n/a
      - ``r19_b0_repair_trial.rst``
+   * - r20
+     - rebuild r18 continued: taps chosen on a global route, tree stage and global route
+     - +1.0 (global route)
+     - 0.00
+     - +10.0 (global route)
+     - 0
+     - not routed
+     - n/a
+     - ``r20_rebuild_tree_taps.rst``
+   * - r21
+     - trial: B0 repaired, routed and finished on r12's final database
+     - not extracted
+     - n/a
+     - +5.2 (repair estimate, B0 hold uncertainty)
+     - n/a
+     - 0 router violations
+     - n/a
+     - ``r21_b0_routed_trial.rst``

@@ -1,0 +1,84 @@
+==========================================
+r21: B0 repaired and routed on r12 (trial)
+==========================================
+
+This trial runs the whole B0 stage of commit ``71760d2`` (``make b0``:
+repair, pin access, route, fill and finish) on the final database of run
+r12, the last routed A0. It ran in a clone whose A0 results were copied from
+r12, at 6 threads for the route (``ROUTE_CORES=6``) beside the tree stage of
+r20. Its purpose is to run the B0 stages end to end before the closed A0
+exists, so its figures size the ECO and do not ship.
+
+The route now uses the same pin access session and DRT-1231 attempts as the
+A0 ECO (commit ``bc5dd60``). Before that change ``make b0`` would have routed
+with ``-no_pin_access`` and no access points for the new cells.
+
+Stages
+======
+
+::
+
+    b0_repair: 1007 s
+    b0_route: 7909 s
+    b0_finish: 1066 s
+
+The repair gave the same change as r19 (the script differs only in an error
+code)::
+
+    worst slack max 10.72
+    worst slack min 5.16
+    max slew violations: 29 (7 on clock nets, 22 on data nets)
+    B0: 1112 cells added or resized, 1998 nets with new guides
+
+The route kept the wires of every unchanged net and routed the rest in one
+attempt. Eight nets whose kept wires land on a pin away from its access
+points were routed again (``eco_rerouted_nets.txt``, all for ``access``)::
+
+    ECO route: 129546 nets keep their wires, 2160 nets are routed from their guides (0 clock nets that the repair changed)
+    [INFO DRT-0199]   Number of violations = 13502.
+    [INFO DRT-0199]   Number of violations = 999.
+    [INFO DRT-0199]   Number of violations = 687.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:53:42, elapsed time = 01:46:20, memory = 41571.73 (MB), peak = 45751.11 (MB)
+
+The router alone took 1 h 46 min at 6 threads and peaked at 45.8 GB, which
+left the tree stage beside it about 1 GB and pushed 4 GB into swap.
+
+Own checks on the B0 database
+=============================
+
+``make b0-metrics``::
+
+    slvt PASS 6_final.odb 4.17% (5474 of 131410 cells, limit 32%)
+    hold_buffers PASS 6_final.odb 3.28% (7560 buffers, 576.3 of 17584.3 um2, limit under 8%)
+    b0_changes PASS cells 0.85% (1112 of 130356 standard cells: 1054 added, 0 removed, 58 resized, 0 moved; limit 6%)
+    b0_changes PASS srams 0 moved or changed
+    b0_changes PASS clock_cells 0 of 1729 added, removed, resized or moved
+    b0_changes FAIL clock_nets 52 of 1731 with other pins or wires (clk_core_regs, clknet_0_clk_core, clknet_leaf_179_clk_core_regs)
+    b0_changes PASS grid 0 supply shapes added, removed or changed, of 290149
+    b0_slew FAIL data func slow: 37 of 445521 pins over 140 ps, worst 202.8 ps at place26755/A
+    b0_slew PASS clock func slow: 0 of 20951 pins over 200 ps, worst 164.5 ps at clkbuf_leaf_93_g_engine[5].u_engine.gated_clk/A
+
+Two B0 rules fail.
+
+* Clock wires. No clock net lost its wires before the route, yet 52 clock
+  nets differ from A0's afterwards. The detailed router moves wires of routed
+  nets that it keeps when it clears a violation nearby, clock trunks
+  included. Holding them needs the clock nets taken out of the router's
+  reach, for example as special nets whose shapes the router treats as
+  fixed, with the wire put back after the route. That is not written yet,
+  and the row ``b0_changes`` in ``signoff/pending`` lists the failure.
+* Data-net slew. 37 pins at SS in ``func`` stay over 140 ps. The worst is a
+  long wire between two ``BUFx12f`` buffers that A0's repair put in
+  (``wire44869`` to ``place26755``), which B0's repair did not buffer again.
+  In r19 the repair reported 22 such pins on its estimate, so the routed
+  wires add 15 (row ``b0_slew``). The clock nets pass their 200 ps.
+
+What was not run
+================
+
+The sign-off run of ``signoff/qrt_b0.toml`` with ``--only
+frozen,electrical,slack`` was started on this database; its result is in the
+section below if it finished before this record was written. No full B0
+sign-off ran.

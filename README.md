@@ -25,14 +25,18 @@ clock tree's own skew, insertion and SRAM-lead limits are missed as well.
 Since then the RTL has had two changes after freeze (run r14), the pins are
 placed by script with `clk_core` at the flops' centroid, the scan chains are
 stitched by clock gate, the clock tree is built in parts without delay
-buffers (r15), and the ECO route keeps every wire that the repair did not
-change (r17). The rebuild with all of these (r18) has reached global routing
-with no overflow, setup and hold met at the flow's margins, 279 hold buffers
-against r11's 5,274, and clock insertion of 291 to 396 ps, but still 104.8 ps
-of skew at SS. It has not been routed in detail or signed off, so the table
-below still gives r12's routed figures. The B0 repair has been tried on
-r12's database (r19, 0.85% of cells changed), not routed. Every open item
-stands in `signoff/pending` with its figure.
+buffers (r15) with every gate and SRAM tap chosen on a global route (r16,
+r20), and the ECO route keeps every wire that the repair did not change
+(r17). The rebuild with all of these (r18, continued as r20) has reached
+global routing with no overflow, +1.0 ps of setup against the flow's 40 ps
+aim and hold met at its 10 ps margin. Its 13 clock-gate groups now lie within
+30 ps of each other, but the flops under single gates spread by up to 99 ps,
+so the skew reads 124.2 ps at SS there. It has not been routed in detail or
+signed off, so the table below still gives r12's routed figures. The B0
+stage has run end to end on r12's database (r21): 0.85% of cells changed
+and the route is clean, but the router moved the wires of 52 clock nets and
+37 data pins stay over B0's 140 ps. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -60,7 +64,7 @@ stands in `signoff/pending` with its figure.
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts on 130,652 nets; DRC and LVS pass | signoff, r12 (commit 2c2cab8) | met |
 | B0 forecast | well inside 6% of cells | about 0.11% of cells (the r19 trial changed 0.85%) | own script, r12 (commit 2c2cab8) | recorded |
 | A0 timing ECO on the routed database | every miss repaired | repair to +10.0 ps setup, +15.0 ps hold and 1 slew miss on r11's wires; after its whole-design route, the misses above; run r17, which keeps every unchanged wire, routes clean but reads -10.4 ps setup and -10.9 ps hold at FF on its own extraction | `make eco`, r12 (commit 2c2cab8), r13, and r17 (commit db0ea5a) | open |
-| B0 ECO | pass, at most 6% of cells changed | repair trial on r12: 1,112 cells changed (0.85%), +10.7 ps setup and +5.2 ps hold with changed nets estimated, not routed | r19 (commit 0decab8) | open |
+| B0 ECO | pass, at most 6% of cells changed | trial on r12, repaired, routed and finished: 1,112 cells changed (0.85%), route clean, 52 clock nets' wires moved by the router, 37 data pins over 140 ps at SS | r19 (commit 0decab8), r21 (commit 71760d2) | open |
 
 The runs are described in `runs/`. Sign-off figures come from
 `signoff run signoff/qrt.toml` on the final database with extracted parasitics,
