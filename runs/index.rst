@@ -210,3 +210,12 @@ standard-cell area without the SRAMs.
      - 0 router violations
      - n/a
      - ``r21_b0_routed_trial.rst``
+   * - r22
+     - trial: clock gates moved to their flops before the tree, tree stage without repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - ``r22_gate_centre_trial.rst``

@@ -149,8 +149,10 @@ of the engine gets the late leaves. Engine 3's SRAM leads by 21.7 ps, under
 the 30 ps bound, and the latest flop arrives at 450.7 ps, just over the
 specification's 450 ps.
 
-The next change moves each gate to the centre of its flops before the tree
-is built (``flow/cts_prepare.tcl``); trial r22 tries it on this placement.
+Trial r22 moved each gate to the centre of its flops before the tree and
+changed nothing, because the builder places the gate beside its tree's root.
+The latest flop is an engine 0 register next to the dispatch unit, reached
+by a 96 um leaf wire (r22).
 
 What was not run
 ================

@@ -75,10 +75,29 @@ Two B0 rules fail.
   In r19 the repair reported 22 such pins on its estimate, so the routed
   wires add 15 (row ``b0_slew``). The clock nets pass their 200 ps.
 
+A probe of the repair on r12's database shows why this one is left. The net
+is A0's and keeps its extracted wire, 27.2 fF between pins 55 um apart in x
+and 25 um in y, and ``repair_design`` with the SPEF read leaves it alone::
+
+    Driver pins
+     wire44869/Y output (BUFx12f_ASAP7_75t_R) (127, 97)
+    Load pins
+     place26755/A input (BUFx12f_ASAP7_75t_SL) 1.80-2.34 (182, 122)
+    place26755/A ^ 192.10:202.97 v 190.32:198.47
+    [INFO RSZ-0038] Inserted 1003 buffers in 737 nets.
+    place26755/A ^ 192.10:202.97 v 190.32:198.47
+
+The repair judges where to buffer from its own estimate of the wire, on which
+this net is short. The next change buffers each data pin that is still over
+the limit on the extracted wires at the midpoint of its wire, with
+``insert_buffer -load_pins``.
+
 What was not run
 ================
 
-The sign-off run of ``signoff/qrt_b0.toml`` with ``--only
-frozen,electrical,slack`` was started on this database; its result is in the
-section below if it finished before this record was written. No full B0
-sign-off ran.
+``signoff run signoff/qrt_b0.toml --only frozen,electrical,slack`` was
+started on this database. Its ``frozen`` check passed (10 of 10 items,
+462 s), which is expected, since [frozen] does not compare wires or count
+changes (the ``tool:`` rows). The ``electrical`` and ``slack`` checks had not
+finished when the session ended, so the B0 sign-off figures of this trial
+are not known, and no full B0 sign-off ran.
