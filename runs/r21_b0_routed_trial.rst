@@ -92,12 +92,32 @@ this net is short. The next change buffers each data pin that is still over
 the limit on the extracted wires at the midpoint of its wire, with
 ``insert_buffer -load_pins``.
 
+B0 sign-off items
+=================
+
+``signoff run signoff/qrt_b0.toml --only frozen,electrical,slack -j 4`` on
+this database (extracted by the command itself)::
+
+    PASS  frozen       10 of 10 items passed, 462 s
+    OPEN  electrical   7 of 13 items passed, 2837 s
+            fail slew/func/SS: 44 pins over; worst place26755/A 0.2028 ns (at most 0.14), _208485_/D 0.1794 ns (at most 0.14)
+            fail slew/func/FF: 27 pins over; worst place26755/A 0.197 ns (at most 0.14), _208485_/D 0.1705 ns (at most 0.14)
+    FAIL  slack        35 of 36 items passed, 2840 s
+            fail setup/func/SS: -0.002981 ns (at least 0), u_dispatch.state[2]$_SDFFE_PP0P_/QN to u_dispatch.head_row[294]$_DFFE_PP_/D; 3 of 33691 endpoints miss, by 0.004313 ns in all
+    figures: period_ns=1.111 setup_slack_ns=-0.002981 hold_slack_ns=0.004895
+
+With B0's 10 ps of hold uncertainty, hold passes in both modes at every
+corner (worst +4.9 ps), where r12 missed A0's 5 ps by 10.8 ps at FF. Setup
+misses by 3.0 ps on 3 endpoints at SS, on r12's own head-row path (A0 read
+-6.2 ps there), which the RTL of r14 registers. ``frozen`` passes, as it must,
+since [frozen] neither compares wires nor counts changes (the ``tool:`` rows).
+The slew items still count clock-tree pins against 140 ps on signoff 1.6d
+(the ``qrt_b0:electrical:slew/*`` row): the 44 pins at SS are the own
+check's 37 data pins and the inputs of 7 leaf buffers under engine 5's
+gate, at up to 166 ps against the clock's 200 ps.
+
 What was not run
 ================
 
-``signoff run signoff/qrt_b0.toml --only frozen,electrical,slack`` was
-started on this database. Its ``frozen`` check passed (10 of 10 items,
-462 s), which is expected, since [frozen] does not compare wires or count
-changes (the ``tool:`` rows). The ``electrical`` and ``slack`` checks had not
-finished when the session ended, so the B0 sign-off figures of this trial
-are not known, and no full B0 sign-off ran.
+No full B0 sign-off ran. The trial starts from r12, not from a closed A0, so
+none of these figures ships.
