@@ -88,9 +88,11 @@ and 25 um in y, and ``repair_design`` with the SPEF read leaves it alone::
     place26755/A ^ 192.10:202.97 v 190.32:198.47
 
 The repair judges where to buffer from its own estimate of the wire, on which
-this net is short. The next change buffers each data pin that is still over
-the limit on the extracted wires at the midpoint of its wire, with
-``insert_buffer -load_pins``.
+this net is short. A repair that then put a ``BUFx4f`` halfway along the wire
+of each data pin still over the limit (``insert_buffer -load_pins``, 22
+buffers) took the worst pin to 146.7 ps on the repair's estimate but left 46
+pins a few picoseconds over, and a second slew repair after the hold repair
+changed none of them and cost setup (-3.2 ps estimated). It was not kept.
 
 B0 sign-off items
 =================
