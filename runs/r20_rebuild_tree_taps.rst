@@ -9,6 +9,13 @@ first on the placement estimate and then again on a global route of the
 block. It is the first full tree stage with that change, at the flow's 8
 threads, beside the B0 trial r21.
 
+.. image:: images/r20_grt.png
+   :width: 600
+
+The picture is the global-route database (``5_1_grt.odb``) drawn by
+``flow/place_image.py``: SRAMs dark with their pin edge in red, registers
+coloured by unit, pins in red on the edges.
+
 The tree stage stopped twice before it completed.
 
 First stop: SRAM lead
