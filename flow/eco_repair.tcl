@@ -76,8 +76,36 @@ proc slew_violators {} {
 
 set clock_buffers 0
 set clock_leaf_nets {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach pin_name [slew_violators] {
   set slash [string last / $pin_name]
+  # A clock port over the limit drives the long wire to its tree's root
+  # (clk_reg at 202.1 ps on run r23's route). A buffer of the tree's type
+  # beside the pin takes that wire.
+  if {$slash < 0} {
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 931 "Slew violator $pin_name is not in the database."
+    }
+    if {$pin_name ni $clock_ports} continue
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]} }]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_port_$clock_buffers -net_name eco_clock_port_net_$clock_buffers
+    puts "ECO: clock port $pin_name gets [$master getName] beside its pin"
+    lappend clock_leaf_nets [$net getName] eco_clock_port_net_$clock_buffers
+    incr clock_buffers
+    continue
+  }
   set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
