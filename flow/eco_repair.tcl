@@ -102,7 +102,11 @@ foreach pin_name [slew_violators] {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_clock_port_$clock_buffers -net_name eco_clock_port_net_$clock_buffers
     puts "ECO: clock port $pin_name gets [$master getName] beside its pin"
-    lappend clock_leaf_nets [$net getName] eco_clock_port_net_$clock_buffers
+    set buffer [$block findInst eco_clock_port_$clock_buffers]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 934 "The buffer for clock port $pin_name is not in the database."
+    }
+    lappend clock_leaf_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
     incr clock_buffers
     continue
   }
