@@ -102,10 +102,13 @@ foreach pin_name [slew_violators] {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_clock_port_$clock_buffers -net_name eco_clock_port_net_$clock_buffers
     puts "ECO: clock port $pin_name gets [$master getName] beside its pin"
-    set buffer [$block findInst eco_clock_port_$clock_buffers]
-    if {$buffer eq "NULL"} {
-      utl::error FLW 934 "The buffer for clock port $pin_name is not in the database."
+    # insert_buffer keeps its own names here, so the buffer is the port net's
+    # only load
+    set loads [lmap term [[$bterm getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    if {[llength $loads] != 1} {
+      utl::error FLW 934 "Clock port $pin_name has [llength $loads] loads after its buffer, not 1."
     }
+    set buffer [[lindex $loads 0] getInst]
     lappend clock_leaf_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
     incr clock_buffers
     continue
