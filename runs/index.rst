@@ -219,3 +219,21 @@ standard-cell area without the SRAMs.
      - not routed
      - n/a
      - ``r22_gate_centre_trial.rst``
+   * - r23
+     - rebuild r20 continued: detailed route and timing ECO
+     - +29.1 (ECO repair estimate)
+     - 0.00
+     - +15.0 (ECO repair estimate)
+     - 0
+     - 0 router violations before the ECO
+     - n/a
+     - ``r23_rebuild_routed.rst``
+   * - r24
+     - trial: pads in front of early clock leaves, on r20's tree-stage database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - ``r24_leaf_balance_trial.rst``
