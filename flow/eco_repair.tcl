@@ -82,37 +82,59 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+# Nets that an edit changes are estimated from placement, since the loaded
+# database holds no global route in memory (EST-0005). The extraction then
+# replaces that estimate on every other net, and the named nets are
+# estimated again over it.
+proc estimate_edited {spef names} {
+  estimate_parasitics -placement
+  read_extracted $spef
+  foreach name $names {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+
+# A clock port over the limit drives the long wire to its tree's root
+# (clk_reg at 202.1 ps on run r23's route). A buffer of the tree's type
+# beside the pin takes that wire.
+foreach pin_name [slew_violators] {
+  if {[string first / $pin_name] >= 0} continue
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 931 "Slew violator $pin_name is not in the database."
+  }
+  if {$pin_name ni $clock_ports} continue
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]} }]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_clock_port_$clock_buffers -net_name eco_clock_port_net_$clock_buffers
+  puts "ECO: clock port $pin_name gets [$master getName] beside its pin"
+  # insert_buffer keeps its own names here, so the buffer is the port net's
+  # only load
+  set loads [lmap term [[$bterm getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {[llength $loads] != 1} {
+    utl::error FLW 934 "Clock port $pin_name has [llength $loads] loads after its buffer, not 1."
+  }
+  set buffer [[lindex $loads 0] getInst]
+  lappend clock_leaf_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+  incr clock_buffers
+}
+
+# The clock pins are read again once the ports have their buffers, and the
+# pins over the limit on one net share one buffer halfway between the driver
+# and their centre. Taken one pin at a time, run r23 gave 60 register-port
+# flops a buffer each, and two of them missed hold by 25.9 ps at FF on the
+# scan path between them.
+if {$clock_buffers} { estimate_edited $spef $clock_leaf_nets }
+set late_pins {}
 foreach pin_name [slew_violators] {
   set slash [string last / $pin_name]
-  # A clock port over the limit drives the long wire to its tree's root
-  # (clk_reg at 202.1 ps on run r23's route). A buffer of the tree's type
-  # beside the pin takes that wire.
-  if {$slash < 0} {
-    set bterm [$block findBTerm $pin_name]
-    if {$bterm eq "NULL"} {
-      utl::error FLW 931 "Slew violator $pin_name is not in the database."
-    }
-    if {$pin_name ni $clock_ports} continue
-    set net [$bterm getNet]
-    lassign [$bterm getFirstPinLocation] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]} }]
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_clock_port_$clock_buffers -net_name eco_clock_port_net_$clock_buffers
-    puts "ECO: clock port $pin_name gets [$master getName] beside its pin"
-    # insert_buffer keeps its own names here, so the buffer is the port net's
-    # only load
-    set loads [lmap term [[$bterm getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-    if {[llength $loads] != 1} {
-      utl::error FLW 934 "Clock port $pin_name has [llength $loads] loads after its buffer, not 1."
-    }
-    set buffer [[lindex $loads 0] getInst]
-    lappend clock_leaf_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
-    incr clock_buffers
-    continue
-  }
+  if {$slash < 0} continue
   set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -121,36 +143,43 @@ foreach pin_name [slew_violators] {
   set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
   set net [$iterm getNet]
   if {[$net getSigType] ne "CLOCK"} continue
-
+  dict lappend late_pins [$net getName] $iterm
+}
+dict for {net_name iterms} $late_pins {
+  set net [$block findNet $net_name]
+  set driver ""
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { set driver $term }
   }
+  if {$driver eq ""} {
+    utl::warn FLW 935 "Clock net $net_name has [llength $iterms] pins over the slew limit and no cell driving it; left as it is."
+    continue
+  }
   lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$iterm getAvgXY] found load_x load_y
-  set x [expr {($driver_x + $load_x) / 2 / double([$block getDbUnitsPerMicron])}]
-  set y [expr {($driver_y + $load_y) / 2 / double([$block getDbUnitsPerMicron])}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  set count [llength $iterms]
+  set x [expr {($driver_x + $sum_x / $count) / 2 / double([$block getDbUnitsPerMicron])}]
+  set y [expr {($driver_y + $sum_y / $count) / 2 / double([$block getDbUnitsPerMicron])}]
   set master [[$driver getInst] getMaster]
-  insert_buffer -buffer_cell [$master getName] -net [$net getName] \
-    -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] -location [list $x $y] \
-    -buffer_name eco_clock_leaf_$clock_buffers -net_name eco_clock_leaf_net_$clock_buffers
-  puts "ECO: clock pin $pin_name gets [$master getName] at $x $y"
-  lappend clock_leaf_nets [[$driver getNet] getName] [[$iterm getNet] getName]
+  insert_buffer -buffer_cell [$master getName] -net $net_name \
+    -load_pins [lmap iterm $iterms { set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+    -location [list $x $y] -buffer_name eco_clock_leaf_$clock_buffers -net_name eco_clock_leaf_net_$clock_buffers
+  puts "ECO: $count clock pins of $net_name get [$master getName] at $x $y"
+  lappend clock_leaf_nets [[$driver getNet] getName] [[[lindex $iterms 0] getNet] getName]
   incr clock_buffers
 }
-
-# Nets that an edit changes are estimated from placement, since the loaded
-# database holds no global route in memory (EST-0005). The extraction then
-# replaces that estimate on every other net.
-estimate_parasitics -placement
-read_extracted $spef
 
 # Both halves of a split clock leaf are estimated again. The SPEF still holds
 # the whole old wire of the leaf, so its other loads would keep their old late
 # arrival, while the route draws the net again (31 ps at engine 5's clock gate
 # on run r17, all of it hold slack that the repair counted on).
-foreach name $clock_leaf_nets {
-  est::estimate_parasitic_net [get_nets $name]
-}
+estimate_edited $spef $clock_leaf_nets
 report_state "before repair: extracted wires over the route estimate"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
