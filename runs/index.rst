@@ -220,12 +220,12 @@ standard-cell area without the SRAMs.
      - n/a
      - ``r22_gate_centre_trial.rst``
    * - r23
-     - rebuild r20 continued: detailed route and timing ECO
-     - +29.1 (ECO repair estimate)
-     - 0.00
-     - +15.0 (ECO repair estimate)
+     - rebuild r20 continued: detailed route, timing ECO and finish; slack and electrical of the sign-off
+     - -4.7
+     - -0.01
+     - -25.9 (FF)
      - 0
-     - 0 router violations before the ECO
+     - 0 router violations; DRC not run
      - n/a
      - ``r23_rebuild_routed.rst``
    * - r24

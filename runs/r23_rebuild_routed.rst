@@ -122,3 +122,76 @@ lead do not (trial r24 gives the cause of the skew). The floorplan's
 utilization reads 55.01%, just over the specification's 54 +/- 1%: the same
 outline as r06 (54.82%) now holds the cells of run r14's RTL changes. It is
 listed in ``signoff/pending``.
+
+The B0 forecast (``make b0-forecast``)::
+
+    B0 forecast at slow: 1 of 33733 endpoints under 10 ps hold slack (worst 7.5 ps), 32 of 125830 data nets over 140 ps (worst 244.1 ps), 0.03% of 127374 cells
+    B0 forecast at fast: 14 of 33733 endpoints under 10 ps hold slack (worst -25.9 ps), 7 of 125830 data nets over 140 ps (worst 243.3 ps), 0.02% of 127374 cells
+
+Timing and slew by the sign-off command
+=======================================
+
+``signoff run signoff/qrt.toml --only slack,electrical --out
+build/signoff/r23_timing -j 6`` on the final database, beside the own
+checks (995 s)::
+
+    OPEN  electrical   7 of 13 items passed, 993 s
+            fail slew/func/SS: 1 pins over; worst place27415/A 0.2441 ns (at most 0.2)
+            (the same pin at TT and FF and in shift)
+    OPEN  slack        31 of 36 items passed, 995 s
+            fail setup/func/SS: -0.004696 ns (at least 0), u_feed_in.msg[58]$_DFFE_PP_/QN to u_dispatch.walk_purpose[1]$_SDFFE_PP0P_/D; 2 of 33751 endpoints miss, by 0.008832 ns in all
+            fail hold/func/TT: -0.01179 ns (at least 0), u_reg_if.request_wdata[6]$_SDFFE_PP0P_/QN to u_reg_if.request_wdata[1]$_SDFFE_PP0P_/SI; 1 of 33746 endpoints miss, by 0.01179 ns in all
+            fail hold/func/FF: -0.025875 ns (at least 0), u_reg_if.request_wdata[6]$_SDFFE_PP0P_/QN to u_reg_if.request_wdata[1]$_SDFFE_PP0P_/SI; 2 of 33746 endpoints miss, by 0.03366 ns in all
+            (hold in shift: the same figures; setup in shift passes)
+    SIGNOFF PARTIAL qrt (not signed off): 0 passed; open: slack, electrical
+
+=====================================  ========================  ========================
+Figure (sign-off, extracted)           r12 final                 r23 final
+=====================================  ========================  ========================
+Setup at SS, func                      -6.2 ps, 13 endpoints     -4.7 ps, 2 endpoints
+Hold at FF                             -10.8 ps, 20              -25.9 ps, 2
+Hold at TT                             -4.2 ps, 4                -11.8 ps, 1
+Hold at SS                             -0.8 ps, 1                passes
+Pins over 200 ps                       2, worst 220.9 ps         1, 244.1 ps
+=====================================  ========================  ========================
+
+The rest of the sign-off (DRC, LVS, equivalence, IR drop, gate-level runs
+and the others) did not run on this database in this session.
+
+Causes and the change made
+==========================
+
+- Hold: both endpoints are register-port flops, launched and captured by
+  flops that the ECO's clock-leaf step had given a buffer each; the two
+  buffers stand apart, so the scan path between the flops sees their skew.
+  The step now reads the violators again after the port buffer and gives the
+  pins of one net one shared buffer (commit ``5bc0d17``). A test run of the
+  changed step on r23's routed database, stopped before the repair, shows
+  that the port buffer alone clears the register-port pins::
+
+      ECO: clock port clk_reg gets BUFx12_ASAP7_75t_L beside its pin
+      ECO: 3 clock pins of clknet_3_3_0_g_engine\[0\].u_engine.gated_clk get BUFx12_ASAP7_75t_L at 119.789 141.435
+      === before repair: extracted wires over the route estimate
+      worst slack max -33.82
+      worst slack min -12.76
+
+- Setup: the worst path runs from the feed message register
+  ``u_feed_in.msg[58]`` to ``u_dispatch.walk_purpose[1]``, the same endpoint
+  as the global-route stage's worst (r20): 1.05 ns of data path through 25
+  cells, most of them already SLVT, with the launch clock 77 ps ahead of the
+  capture clock (358.6 against 435.6 ps at the flops less the pessimism
+  credit). The ECO's estimate had +29.1 ps after repair; the 34 ps between
+  that estimate and the extracted figure was not traced in this session. The
+  path is a candidate for a register stage in the dispatch unit's walk
+  decision.
+- Slew: ``place27415/A`` read 246.0 ps on the routed wires before the ECO
+  and 244.1 ps after it; the repair did not buffer that wire, as in B0's
+  slew misses (r21).
+
+What was not run
+================
+
+The ECO with the changed clock step, and the whole sign-off of the rebuild,
+did not run in this session. The next ``make finish`` in the clone reruns
+the ECO and the finish stage from the route (about 80 min), and ``make
+signoff`` then runs every check.

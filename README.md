@@ -27,12 +27,17 @@ placed by script with `clk_core` at the flops' centroid, the scan chains are
 stitched by clock gate, the clock tree is built in parts without delay
 buffers (r15) with every gate and SRAM tap chosen on a global route (r16,
 r20), and the ECO route keeps every wire that the repair did not change
-(r17). The rebuild with all of these (r18, continued as r20) has reached
-global routing with no overflow, +1.0 ps of setup against the flow's 40 ps
-aim and hold met at its 10 ps margin. Its 13 clock-gate groups now lie within
-30 ps of each other, but the flops under single gates spread by up to 99 ps,
-so the skew reads 124.2 ps at SS there. It has not been routed in detail or
-signed off, so the table below still gives r12's routed figures. The B0
+(r17). The rebuild with all of these (r18, continued as r20 and r23) is
+routed with no violation and has been through the timing ECO. On its final
+database (r23) the sign-off's `slack` and `electrical` checks, run on their
+own, read setup -4.7 ps at SS on 2 endpoints, hold -25.9 ps at FF and -11.8
+ps at TT on 2 register-port scan inputs (both from clock buffers that the ECO
+gave each register-port flop, since changed), and one pin at 244.1 ps against
+the 200 ps slew limit; clock insertion now meets 450 ps, but the skew reads
+130.2 ps at SS, because about 70 of engine 0's gated registers stand beside
+the dispatch unit, 100 to 150 um from the rest of their tree (r24), and the
+floorplan's utilization reads 55.01% against 54 +/- 1%. The whole sign-off
+has not run on r23, so the other rows still give r12's or r11's figures. The B0
 stage has run end to end on r12's database (r21): 0.85% of cells changed
 and the route is clean, but the router moved the wires of 52 clock nets and
 37 data pins stay over B0's 140 ps. Every open item stands in
@@ -48,13 +53,13 @@ and the route is clean, but the router moved the wires of 52 clock nets and
 | Coverage | 90% of lines and branches | 99.4% lines, 99.2% branches | signoff `coverage`, r14 RTL (commit ef55579) | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | signoff `mutants`, r14 RTL (commit ef55579) | met, two survivors listed in r14 |
 | Cells | planned 137,000, at most 205,500 | 114,617 after synthesis, 103,110 without buffers and ties | signoff `size`, r12 netlist (commit 2c2cab8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Setup at SS, 1.111 ns | slack at least 0 | -6.2 ps, 13 endpoints, TNS -34 ps (func); shift passes | signoff `slack`, r12 (commit 2c2cab8) | open |
-| Hold at SS and FF | slack at least 0 | -10.8 ps at FF on 20 endpoints and -0.8 ps at SS on 1, func and shift | signoff `slack`, r12 (commit 2c2cab8) | open |
-| Max transition | 200 ps | 220.9 ps, 2 pins over at SS | signoff `electrical`, r12 (commit 2c2cab8) | open |
-| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.9% at floorplan, 58.4% final | own check, r12 (commit 2c2cab8) | met |
-| SLVT share of cells | at most 32% | 4.1% | own check, r12 (commit 2c2cab8) | met |
-| Hold buffers | under 8% of cell area | 3.3% (7,498 buffers) | own check, r12 (commit 2c2cab8) | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 128.1 ps, 488.1 ps, 41.9 to 103.5 ps (FF: 96.0 ps skew) with the tree built for the platform's clock wire estimate; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r12 (commit 2c2cab8) and r06 | open |
+| Setup at SS, 1.111 ns | slack at least 0 | -4.7 ps, 2 endpoints, TNS -8.8 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift passes; r12: -6.2 ps on 13 | signoff `slack` run on its own, r23 (commit 997a62a) | open |
+| Hold at SS and FF | slack at least 0 | passes at SS; -25.9 ps at FF on 2 endpoints and -11.8 ps at TT on 1, func and shift, all register-port scan inputs; r12: -10.8 ps at FF on 20 | signoff `slack` run on its own, r23 (commit 997a62a) | open |
+| Max transition | 200 ps | 244.1 ps, 1 pin over (place27415/A) at SS, TT and FF; r12: 220.9 ps on 2 | signoff `electrical` run on its own, r23 (commit 997a62a) | open |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 55.01% at floorplan with r14's RTL (r12: 54.9%), 58.1% final | own check, r23 (commit 997a62a) | open (utilization 0.01% over) |
+| SLVT share of cells | at most 32% | 4.65% | own check, r23 (commit 997a62a) | met |
+| Hold buffers | under 8% of cell area | 1.80% (4,250 buffers) | own check, r23 (commit 997a62a) | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 130.2 ps, 315.0 to 445.2 ps, 14.8 to 77.2 ps (FF: 108.7 ps skew); r12: 128.1 ps, 488.1 ps, 41.9 to 103.5 ps; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r23 (commit 997a62a), r12 and r06 | open (insertion met) |
 | Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 (16,160 flops), shift simulation passes on the final netlist | own check, r11 (commit 4e77dae) | met |
 | Four-state reset simulation | no unknown control output | passes | own check, r11 (commit 4e77dae) | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 (commit 4e77dae) | met |
@@ -62,8 +67,8 @@ and the route is clean, but the router moved the wires of 52 clock nets and
 | Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 (commit 4e77dae) | met |
 | Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r12 (commit 2c2cab8) | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts on 130,652 nets; DRC and LVS pass | signoff, r12 (commit 2c2cab8) | met |
-| B0 forecast | well inside 6% of cells | about 0.11% of cells (the r19 trial changed 0.85%) | own script, r12 (commit 2c2cab8) | recorded |
-| A0 timing ECO on the routed database | every miss repaired | repair to +10.0 ps setup, +15.0 ps hold and 1 slew miss on r11's wires; after its whole-design route, the misses above; run r17, which keeps every unchanged wire, routes clean but reads -10.4 ps setup and -10.9 ps hold at FF on its own extraction | `make eco`, r12 (commit 2c2cab8), r13, and r17 (commit db0ea5a) | open |
+| B0 forecast | well inside 6% of cells | about 0.05% of cells (0.03% at SS, 0.02% at FF); r12: about 0.11% (the r19 trial changed 0.85%) | own script, r23 (commit 997a62a) | recorded |
+| A0 timing ECO on the routed database | every miss repaired | r23: 1,480 cells, repair estimate +29.1 ps setup and +15.0 ps hold with 2 slew pins, router 43 min with every unchanged wire kept, 0 violations; extracted after it, the setup, hold and slew misses above | `make eco`, r23 (commit 997a62a); r12, r13, r17 before | open |
 | B0 ECO | pass, at most 6% of cells changed | trial on r12, repaired, routed and finished: 1,112 cells changed (0.85%), route clean, 52 clock nets' wires moved by the router, 37 data pins over 140 ps at SS | r19 (commit 0decab8), r21 (commit 71760d2) | open |
 
 The runs are described in `runs/`. Sign-off figures come from
