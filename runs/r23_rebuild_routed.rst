@@ -178,9 +178,10 @@ Causes and the change made
 - Setup: the worst path runs from the feed message register
   ``u_feed_in.msg[58]`` to ``u_dispatch.walk_purpose[1]``, the same endpoint
   as the global-route stage's worst (r20): 1.05 ns of data path through 25
-  cells, most of them already SLVT, with the launch clock 77 ps ahead of the
-  capture clock (358.6 against 435.6 ps at the flops less the pessimism
-  credit). The ECO's estimate had +29.1 ps after repair; the 34 ps between
+  cells, most of them already SLVT, and the capture flop's clock arrives
+  34.0 ps before the launch flop's (324.6 against 358.6 ps, of which the
+  reconvergence credit gives back 16.5 ps), so the tree's skew costs this
+  path about 17 ps. The ECO's estimate had +29.1 ps after repair; the 34 ps between
   that estimate and the extracted figure was not traced in this session. The
   path is a candidate for a register stage in the dispatch unit's walk
   decision.
