@@ -96,8 +96,25 @@ Conclusion
 ==========
 
 Padding leaves cannot take out a spread whose latest leaves sit at the far
-end of a 160 um branch. The cause is the placement: about 70 of engine 0's
-gated registers stand 100 to 150 um from the rest of the engine. The next
-attempt keeps each engine's gated registers together at placement, so that
-its gate's tree spans one region, and the ``clock_tree`` row stays pending
-with r20's figures.
+end of a 160 um branch. The cause is the placement: some of each engine's
+gated registers stand far from the rest of the engine. A count on r23's
+final database (registers of each gate's tree more than 60 um in x from the
+tree's median, ``openroad`` on ``6_final.odb``)::
+
+    engine 0: 1017 gated flops, median x 27.216, far (over 60 um in x): 71
+       notice 5
+       event_out 65
+       added_word 1
+    engine 1: 1017 gated flops, median x 70.47, far (over 60 um in x): 60
+       event_out 60
+    engine 5: 1017 gated flops, median x 261.414, far (over 60 um in x): 82
+       event_out 54
+       notice 28
+
+So the far registers are the engines' output registers (``event_out`` and
+``notice``), which placement pulls toward the units that read them. The next
+attempt gives them a tree of their own near where they stand: a second clock
+gate on the same enable for an engine's output registers (an RTL change
+after freeze, to be recorded with its reason) or a placement bound that keeps
+them with their engine. The ``clock_tree`` row stays pending with r23's
+figures.
