@@ -769,8 +769,13 @@ drive the long net to ``scan_out``, and the extra load shortens the time it
 has to settle from metastability.
 
 Clock gates are explicit ``qrt_clock_gate`` instances of the kit's
-``ICGx1_ASAP7_75t_R``: one per engine (enabled while the engine is busy or a
-command waits), one per dispatch queue and one for the own mirror. Their test
+``ICGx1_ASAP7_75t_R``: two per engine, one per dispatch queue and one for the
+own mirror. An engine's main gate is enabled while the engine is busy or a
+command waits. Its second gate clocks the command's ID, sequence number and
+slot, which only the event and notice outputs read, and is enabled in the
+cycle a command is taken. These registers are placed beside dispatch and the
+own table, so with a gate of their own they no longer stretch the engine's
+clock tree across the block (run r26). Their test
 enable is ``scan_en``, and the enable is forced high while the domain is in
 reset. In ``test_mode`` the reset synchronisers are bypassed as described
 above. The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unread, and
@@ -948,7 +953,7 @@ Steiner length, and a tree built for straight M5 wires put the engine clock
 gates 160 ps apart once routed.
 
 The ``clk_core`` tree is built in parts. Before the tree is built, the clock
-inputs of the 13 clock gates are taken off the clock net. The tree builder
+inputs of the 19 clock gates are taken off the clock net. The tree builder
 then makes one tree for the 7,108 ungated flops and one below each gate, and
 places each gate beside the root buffer of its own tree. Three buffers stand
 in front of the ungated tree's root, because an engine gate's own tree takes
@@ -999,7 +1004,13 @@ were made on 25 December 2026 (run r14): the engines read the own count and
 skip the own-table event for a level without own orders, because a count
 that nothing read let a fault in its queue pass every test, and the
 bucket-head writes are registered, because the state decode into the 1,152
-head flops was the worst setup path of run r12.
+head flops was the worst setup path of run r12. One more was made on 26
+December 2026 (run r26): each engine's command ID, sequence number and slot
+moved to registers behind a second clock gate of the engine. Placement puts
+these registers beside dispatch and the own table, 100 to 150 um from the
+rest of the engine, and on one gate they gave the engine's clock tree its
+latest leaves (runs r20 and r24). The new gate opens only when a command is
+taken, so the hold multiplexers of those registers are gone as well.
 
 The outline was then computed from the frozen netlist. Synthesis gives
 14,321 um2 of cells, scan flops add 1,190 um2 and the twelve macros take

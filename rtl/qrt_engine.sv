@@ -97,7 +97,12 @@ module qrt_engine
   // Command and operation flags
   state_t state;
   logic [7:0] sweep_address;
+  // The command's scr, seq and slot fields are read from its payload registers
   cmd_t command;
+  logic command_clk;
+  logic [63:0] command_scr;
+  logic [SEQ_W-1:0] command_seq;
+  logic [SLOT_W-1:0] command_slot;
   logic found;
   logic removal;
   logic grow;
@@ -243,7 +248,7 @@ module qrt_engine
 
   assign is_add = command.op == CMD_ADD;
   assign is_bind = command.op == CMD_BIND;
-  assign confirm_match = cur.live & (cur.id == command.scr[63:28]);
+  assign confirm_match = cur.live & (cur.id == command_scr[63:28]);
   assign partial = ((command.op == CMD_REDUCE) | (command.op == CMD_EXECUTE)) & (command.qty < cur.qty);
   assign two_children = (cur.left != 8'd0) & (cur.right != 8'd0);
   assign only_child = cur.left | cur.right;
@@ -474,7 +479,7 @@ module qrt_engine
 
   always_comb begin
     added_word = '0;
-    added_word.id = command.scr[63:28];
+    added_word.id = command_scr[63:28];
     added_word.qty = command.qty;
     added_word.live = 1'b1;
     added_word.root = level_tail == 8'd0;
@@ -539,6 +544,24 @@ module qrt_engine
 
   assign cmd_ready = sweep_done & (state == S_IDLE);
   assign cmd_take = cmd_valid & cmd_ready;
+
+  // Command payload
+  // The ID, sequence and slot of the running command are read only by the event and
+  // notice outputs, so placement puts them beside dispatch and the own table, far from
+  // the engine. They get a clock gate of their own that opens only when a command is
+  // taken, which keeps them out of the engine's clock tree.
+  qrt_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(reset | cmd_take),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_scr <= cmd.scr;
+    command_seq <= cmd.seq;
+    command_slot <= cmd.slot;
+  end
 
   always_comb begin
     level_strobe = 1'b0;
@@ -1339,7 +1362,7 @@ module qrt_engine
       end
     endcase
     event_out.filled = removal & (command.op == CMD_EXECUTE);
-    event_out.seq = command.seq;
+    event_out.seq = command_seq;
     event_out.level = is_bind ? walk_level : command.level;
     event_out.engine = ENGINE_W'(ENGINE);
     event_out.node = is_add ? command.cand_node[0] : (found ? x_addr : 8'd0);
@@ -1349,8 +1372,8 @@ module qrt_engine
     event_out.delta = event_delta;
     event_out.incomplete = command.incomplete | (is_bind & found & level_incomplete);
     event_out.own_valid = command.own_valid;
-    event_out.slot = command.slot;
-    event_out.id_hi = command.scr[63:28];
+    event_out.slot = command_slot;
+    event_out.id_hi = command_scr[63:28];
   end
 
   // Notice to dispatch
@@ -1359,7 +1382,7 @@ module qrt_engine
     notice.map_clear = 1'b1;
     notice.level_empty = final_root == 8'd0;
     notice.node = x_addr;
-    notice.scr_low = command.scr[27:0];
+    notice.scr_low = command_scr[27:0];
     notice.level = command.level;
   end
 
@@ -1372,7 +1395,7 @@ module qrt_engine
       running_op = CMD_ADD;
     end
   end
-  assign running_scr = busy ? command.scr[27:0] : 28'd0;
+  assign running_scr = busy ? command_scr[27:0] : 28'd0;
   assign running_level = busy ? command.level : 8'd0;
   assign not_found = not_found_pulse;
 
