@@ -22,7 +22,7 @@ B0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE_BASE)'
 
 B0_SDC_FILES = $(SDC_FILES) $(wildcard flow/constraints/b0/*.sdc)
-B0_REPAIR_INPUTS = $(FLOW_STAMPS)/finish flow/b0.mk flow/b0_repair.tcl $(B0_SDC_FILES)
+B0_REPAIR_INPUTS = $(FLOW_STAMPS)/finish flow/b0.mk flow/b0_repair.tcl flow/slew_relay.tcl $(B0_SDC_FILES)
 B0_ROUTE_INPUTS = $(B0_STAMPS)/b0_repair flow/eco_access.tcl flow/eco_route.tcl
 B0_FINISH_INPUTS = $(B0_STAMPS)/b0_route flow/finish.mk flow/final_prepare.tcl
 

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(QRT_FLOW)/slew_relay.tcl
 read_db $::env(B0_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -123,6 +124,9 @@ read_extracted
 set_max_transition 140 [current_design]
 repair_design -slew_margin $::env(B0_SLEW_MARGIN) -verbose
 set_max_transition 200 [current_design]
+foreach name [relay_slew_violators $block BUFx4f_ASAP7_75t_L b0_slew_relay] {
+  est::estimate_parasitic_net [get_nets $name]
+}
 
 # On r12's final database setup repair stopped with RSZ-0074 when it rebuffered
 # net _008418_ from its stored global route, whose guides reach one of its two

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(QRT_FLOW)/slew_relay.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -183,6 +184,9 @@ estimate_edited $spef $clock_leaf_nets
 report_state "before repair: extracted wires over the route estimate"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+foreach name [relay_slew_violators $block BUFx4f_ASAP7_75t_L eco_slew_relay] {
+  est::estimate_parasitic_net [get_nets $name]
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
