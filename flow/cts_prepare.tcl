@@ -48,7 +48,14 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $::clock_gates] clk_core clock gate inputs before the tree"
 
 # The gated nets no longer reach clk_core, so the builder is given every net
-# by name. A second clock_tree_synthesis in one session stops on CTS-0065, so
-# this replaces the flow's arguments rather than building the gated trees here.
+# by name, the clk_reg net too. Left off the list, clk_reg got no tree, and
+# its port drove the 60 register-port flops over one net at 202 ps of slew
+# (run r23). A second clock_tree_synthesis in one session stops on CTS-0065,
+# so this replaces the flow's arguments rather than building the gated trees
+# here.
+set register_clock_net [[$block findBTerm clk_reg] getNet]
+if {$register_clock_net eq "NULL"} {
+  utl::error FLW 916 "The clk_reg port drives no net."
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets [join [concat clk_core $gated_nets] " "]]
+  -clk_nets [join [concat clk_core $gated_nets [$register_clock_net getName]] " "]]
