@@ -9,3 +9,14 @@
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 15
 export ECO_SLEW_MARGIN = 30
+
+# The changed nets are timed from placement until they are routed, and on run
+# r25 the first round's +29.1 ps of setup came out at -4.9 ps once routed (the
+# dispatch walk decision, behind a fanout tree that the repair had buffered
+# again). A second round repairs such misses on
+# the first round's extracted wires and runs only when there is one. Its few
+# changed nets need little margin.
+export ECO_ROUND = 1
+ECO2_SETUP_MARGIN ?= 10
+ECO2_HOLD_MARGIN ?= 10
+ECO2_SLEW_MARGIN ?= 10

@@ -52,6 +52,17 @@ proc snapshot {block} {
 read_extracted $spef
 report_state "routed database, extracted"
 
+# The second round runs only where the first left a miss on the extracted
+# wires. Without one it writes no database, and the stage keeps the first
+# round's route.
+set round $::env(ECO_ROUND)
+if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 \
+    && [sta::max_slew_violation_count] == 0} {
+  puts "ECO round $round: no miss on the extracted wires, nothing to repair"
+  exit
+}
+set prefix [expr {$round > 1 ? "eco${round}" : "eco"}]
+
 lassign [snapshot $block] instances_before nets_before
 
 # Edits and repairs on extracted wires. The incremental global route gives
@@ -113,7 +124,7 @@ foreach pin_name [slew_violators] {
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_clock_port_$clock_buffers -net_name eco_clock_port_net_$clock_buffers
+    -buffer_name ${prefix}_clock_port_$clock_buffers -net_name ${prefix}_clock_port_net_$clock_buffers
   puts "ECO: clock port $pin_name gets [$master getName] beside its pin"
   # insert_buffer keeps its own names here, so the buffer is the port net's
   # only load
@@ -170,7 +181,7 @@ dict for {net_name iterms} $late_pins {
   set master [[$driver getInst] getMaster]
   insert_buffer -buffer_cell [$master getName] -net $net_name \
     -load_pins [lmap iterm $iterms { set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
-    -location [list $x $y] -buffer_name eco_clock_leaf_$clock_buffers -net_name eco_clock_leaf_net_$clock_buffers
+    -location [list $x $y] -buffer_name ${prefix}_clock_leaf_$clock_buffers -net_name ${prefix}_clock_leaf_net_$clock_buffers
   puts "ECO: $count clock pins of $net_name get [$master getName] at $x $y"
   lappend clock_leaf_nets [[$driver getNet] getName] [[[lindex $iterms 0] getNet] getName]
   incr clock_buffers
@@ -184,7 +195,7 @@ estimate_edited $spef $clock_leaf_nets
 report_state "before repair: extracted wires over the route estimate"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-foreach name [relay_slew_violators $block BUFx4f_ASAP7_75t_L eco_slew_relay] {
+foreach name [relay_slew_violators $block BUFx4f_ASAP7_75t_L ${prefix}_slew_relay] {
   est::estimate_parasitic_net [get_nets $name]
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \

@@ -123,10 +123,12 @@ endef
 # Timing ECO on the detailed-routed database: extraction into a SPEF, repair on
 # those wires into 5_2_eco_placed.odb, then pin access and the route of the
 # changed nets into 5_2_eco.odb, and fill into 5_route.odb, which the finish
-# stage reads. Its routing needs the machine's memory, like the route stage.
+# stage reads. A second round does the same on the first round's route where
+# its extraction still shows a miss (flow/eco.mk). Its routing needs the
+# machine's memory, like the route stage.
 include flow/eco.mk
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES),\
+	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO2_SLEW_MARGIN),\
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract \
 	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef && \
@@ -134,7 +136,21 @@ eco: route
 	    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair \
 	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef ECO_OUTPUT=5_2_eco_placed.odb && \
 	  $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
-	    $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco_placed.odb,5_2_eco))
+	    $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco_placed.odb,5_2_eco) && \
+	  rm -f $(FLOW_RESULTS)/5_2_eco2_placed.odb && \
+	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
+	    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco2_extract \
+	    ECO_INPUT=5_2_eco.odb ECO_SPEF=eco2_extracted.spef && \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
+	    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco2_repair ECO_ROUND=2 \
+	    ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	    ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) \
+	    ECO_INPUT=5_2_eco.odb ECO_SPEF=eco2_extracted.spef ECO_OUTPUT=5_2_eco2_placed.odb && \
+	  if [ -f $(FLOW_RESULTS)/5_2_eco2_placed.odb ]; then \
+	    cp $(FLOW_RESULTS)/eco_rerouted_nets.txt $(FLOW_RESULTS)/eco1_rerouted_nets.txt && \
+	    $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
+	      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco2_placed.odb,5_2_eco2); \
+	  fi)
 
 # Final database, netlist, SPEF and GDS
 finish: eco
