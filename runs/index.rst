@@ -237,3 +237,12 @@ standard-cell area without the SRAMs.
      - not routed
      - n/a
      - ``r24_leaf_balance_trial.rst``
+   * - r25
+     - r23's route again through the ECO (clock pins grouped) and finish; slack and electrical of the sign-off
+     - -4.9
+     - -0.01
+     - -7.8 (FF)
+     - 0
+     - 0 router violations; DRC not run
+     - 17,227
+     - ``r25_eco_rerun.rst``
