@@ -954,8 +954,9 @@ gates 160 ps apart once routed.
 
 The ``clk_core`` tree is built in parts. Before the tree is built, the clock
 inputs of the 19 clock gates are taken off the clock net. The tree builder
-then makes one tree for the 7,108 ungated flops and one below each gate, and
-places each gate beside the root buffer of its own tree. Three buffers stand
+then makes one tree for the 7,132 ungated flops, one below each gate and one
+for the 60 ``clk_reg`` flops, and places each gate beside the root buffer of
+its own tree. Three buffers stand
 in front of the ungated tree's root, because an engine gate's own tree takes
 longer from the gate to its flops than the ungated tree takes below its root.
 Each gate then takes its clock from a buffer placed at a net near the

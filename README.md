@@ -22,44 +22,58 @@ against the corrected plan). After the ECO, setup at SS misses by 6.2 ps on
 13 endpoints, hold at FF by 10.8 ps on 20, and the slew limit on 2 pins. The
 clock tree's own skew, insertion and SRAM-lead limits are missed as well.
 
-Since then the RTL has had two changes after freeze (run r14), the pins are
-placed by script with `clk_core` at the flops' centroid, the scan chains are
-stitched by clock gate, the clock tree is built in parts without delay
-buffers (r15) with every gate and SRAM tap chosen on a global route (r16,
-r20), and the ECO route keeps every wire that the repair did not change
-(r17). The rebuild with all of these (r18, continued as r20 and r23) is
+Since then the RTL has had three changes after freeze (runs r14 and r26),
+the pins are placed by script with `clk_core` at the flops' centroid, the scan
+chains are stitched by clock gate, the clock tree is built in parts without
+delay buffers (r15) with every gate and SRAM tap chosen on a global route
+(r16, r20), and the ECO route keeps every wire that the repair did not
+change (r17). The rebuild with these (r18, continued as r20, r23 and r25) is
 routed with no violation and has been through the timing ECO. On its final
-database (r23) the sign-off's `slack` and `electrical` checks, run on their
-own, read setup -4.7 ps at SS on 2 endpoints, hold -25.9 ps at FF and -11.8
-ps at TT on 2 register-port scan inputs (both from clock buffers that the ECO
-gave each register-port flop, since changed), and one pin at 244.1 ps against
-the 200 ps slew limit; clock insertion now meets 450 ps, but the skew reads
-130.2 ps at SS, because about 70 of engine 0's gated registers stand beside
-the dispatch unit, 100 to 150 um from the rest of their tree (r24), and the
-floorplan's utilization reads 55.01% against 54 +/- 1%. The whole sign-off
-has not run on r23, so the other rows still give r12's or r11's figures. The B0
-stage has run end to end on r12's database (r21): 0.85% of cells changed
-and the route is clean, but the router moved the wires of 52 clock nets and
-37 data pins stay over B0's 140 ps. Every open item stands in
-`signoff/pending` with its figure.
+database (r25) the sign-off's `slack` and `electrical` checks, run on their
+own, read setup -4.9 ps at SS on 3 endpoints, hold -7.8 ps at FF on 2
+register-port scan hops, and one pin at 244.1 ps against the 200 ps slew
+limit. The hold misses came from `clk_reg`, which had lost its tree, the
+setup miss from nets that the ECO had timed on a light placement estimate,
+and the slew pin from a long wire that `repair_design` does not buffer. The
+flow now builds the `clk_reg` tree, puts a relay buffer on such wires, and
+runs a second ECO round on the first round's extracted route where a miss
+remains. On r25's route that second round, timed in our own OpenSTA session
+with the sign-off SDC, left setup at +3.2 ps and hold at +10.1 ps at FF with
+no slew violation; the sign-off command has not timed it yet.
+
+The `clk_core` skew read 130.2 ps on r25, because each engine's command
+registers stood beside dispatch under the engine's own gate (r24). They now
+have a gate of their own (r26), which also takes the hold multiplexers off
+them and brings the floorplan to 54.73%. The rebuild r26 with every change
+above reads 82.3 ps of skew at SS (59.3 ps at FF), insertion 322.7 to 405.0
+ps and SRAM leads of 31.9 to 64.0 ps at global route, where r20 read 124.2
+ps; engine 3's gate group, tapped 30.7 ps early, is most of what is left.
+Its detailed route, ECO and sign-off are the next runs. The whole sign-off
+has not run on a rebuild, so the rows below that name r12 or r11 still give
+those runs' figures. The B0 stage has run end to end on r12's database
+(r21): 0.85% of cells changed and the route is clean, but the router moved
+the wires of 52 clock nets and 37 data pins stayed over B0's 140 ps; its
+repair alone on r25, with the relay step, changed 0.7% of cells and left one
+port net over 140 ps. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.15 = 42.9 | signoff `goals`, r11 (commit 4e77dae) | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `goals`, r11 (commit 4e77dae) | met in RTL simulation |
-| Bench runs against the model | all pass | 11 of 11 | signoff `bench`, r14 RTL (commit ef55579) | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.2% branches | signoff `coverage`, r14 RTL (commit ef55579) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | signoff `mutants`, r14 RTL (commit ef55579) | met, two survivors listed in r14 |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.11 = 42.7 | signoff `bench` figures, RTL of r26 (commit 1a27b8c) | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `bench` figures, RTL of r26 (commit 1a27b8c) | met in RTL simulation |
+| Bench runs against the model | all pass | 11 of 11 | signoff `bench`, RTL of r26 (commit 1a27b8c) | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.2% branches | signoff `coverage`, RTL of r26 (commit 1a27b8c) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | signoff `mutants`, RTL of r26 (commit 1a27b8c) | met, the two survivors listed in r14 |
 | Cells | planned 137,000, at most 205,500 | 114,617 after synthesis, 103,110 without buffers and ties | signoff `size`, r12 netlist (commit 2c2cab8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Setup at SS, 1.111 ns | slack at least 0 | -4.7 ps, 2 endpoints, TNS -8.8 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift passes; r12: -6.2 ps on 13 | signoff `slack` run on its own, r23 (commit 997a62a) | open |
-| Hold at SS and FF | slack at least 0 | passes at SS; -25.9 ps at FF on 2 endpoints and -11.8 ps at TT on 1, func and shift, all register-port scan inputs; r12: -10.8 ps at FF on 20 | signoff `slack` run on its own, r23 (commit 997a62a) | open |
-| Max transition | 200 ps | 244.1 ps, 1 pin over (place27415/A) at SS, TT and FF; r12: 220.9 ps on 2 | signoff `electrical` run on its own, r23 (commit 997a62a) | open |
-| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 55.01% at floorplan with r14's RTL (r12: 54.9%), 58.1% final | own check, r23 (commit 997a62a) | open (utilization 0.01% over) |
-| SLVT share of cells | at most 32% | 4.65% | own check, r23 (commit 997a62a) | met |
-| Hold buffers | under 8% of cell area | 1.80% (4,250 buffers) | own check, r23 (commit 997a62a) | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 130.2 ps, 315.0 to 445.2 ps, 14.8 to 77.2 ps (FF: 108.7 ps skew); r12: 128.1 ps, 488.1 ps, 41.9 to 103.5 ps; r06's tree, built for M5 wires, read 94.2 ps, 460.7 ps, 55.6 to 109.5 ps | own check, r23 (commit 997a62a), r12 and r06 | open (insertion met) |
+| Setup at SS, 1.111 ns | slack at least 0 | -4.9 ps, 3 endpoints, TNS -9.4 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift passes; the second ECO round on that route, timed by our own OpenSTA session with the sign-off SDC: +3.2 ps | signoff `slack` run on its own, r25 (commit a2d268e); second round, r25 record (commit be7fd39) | open |
+| Hold at SS and FF | slack at least 0 | passes at SS; -7.8 ps at FF on 2 endpoints and -0.7 ps at TT on 1, func and shift, register-port scan hops under a clk_reg port that had no tree; the second ECO round, own timing: +10.1 ps at FF | signoff `slack` run on its own, r25 (commit a2d268e) | open |
+| Max transition | 200 ps | 244.1 ps, 1 pin over (place27415/A) at SS, TT and FF; none after the second ECO round with its relay buffer (own timing) | signoff `electrical` run on its own, r25 (commit a2d268e) | open |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.73% at the floorplan (r25 with r14's RTL: 55.01%), 58.0% final (r25) | own check, r26 floorplan (commit 1a27b8c) | met at the floorplan of the present RTL |
+| SLVT share of cells | at most 32% | 4.66% | own check, r25 (commit a2d268e) | met |
+| Hold buffers | under 8% of cell area | 1.79% (4,225 buffers) | own check, r25 (commit a2d268e) | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | final database of r25: 130.4 ps, 314.7 to 445.1 ps, 14.7 to 77.2 ps (FF: 108.8 ps skew); r26 at global route (not a sign-off database): 82.3 ps, 322.7 to 405.0 ps, 31.9 to 64.0 ps (FF: 59.3 ps); r12: 128.1 ps, 488.1 ps, 41.9 to 103.5 ps | own check, r25 (commit a2d268e); `clock_groups.tcl` on r26's global route (commit eee7014) | open (insertion met on r25) |
 | Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 (16,160 flops), shift simulation passes on the final netlist | own check, r11 (commit 4e77dae) | met |
 | Four-state reset simulation | no unknown control output | passes | own check, r11 (commit 4e77dae) | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 (commit 4e77dae) | met |
@@ -67,9 +81,9 @@ and the route is clean, but the router moved the wires of 52 clock nets and
 | Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 (commit 4e77dae) | met |
 | Static IR drop per rail | at most 3% | 2.48% VDD, 2.66% VSS | signoff `ir`, r12 (commit 2c2cab8) | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts on 130,652 nets; DRC and LVS pass | signoff, r12 (commit 2c2cab8) | met |
-| B0 forecast | well inside 6% of cells | about 0.05% of cells (0.03% at SS, 0.02% at FF); r12: about 0.11% (the r19 trial changed 0.85%) | own script, r23 (commit 997a62a) | recorded |
-| A0 timing ECO on the routed database | every miss repaired | r23: 1,480 cells, repair estimate +29.1 ps setup and +15.0 ps hold with 2 slew pins, router 43 min with every unchanged wire kept, 0 violations; extracted after it, the setup, hold and slew misses above | `make eco`, r23 (commit 997a62a); r12, r13, r17 before | open |
-| B0 ECO | pass, at most 6% of cells changed | trial on r12, repaired, routed and finished: 1,112 cells changed (0.85%), route clean, 52 clock nets' wires moved by the router, 37 data pins over 140 ps at SS | r19 (commit 0decab8), r21 (commit 71760d2) | open |
+| B0 forecast | well inside 6% of cells | about 0.03% of cells (0.02% at SS, 0.01% at FF); r12: about 0.11% | own script, r25 (commit a2d268e) | recorded |
+| A0 timing ECO on the routed database | every miss repaired | r25: 1,393 cells, repair estimate +29.1 ps setup and +15.0 ps hold, router 44 min with every unchanged wire kept, 0 violations, 46.5 GB peak; extracted after it, the misses above; a second round on that route (33 cells, router 34 min, 0 violations) read +3.2 ps setup and +10.1 ps hold at FF in our own timing | `make eco`, r25 (commit a2d268e); second round in a scratch folder (commit be7fd39) | open, the second round not yet timed by sign-off |
+| B0 ECO | pass, at most 6% of cells changed | trial on r12, repaired, routed and finished: 1,112 cells changed (0.85%), route clean, 52 clock nets' wires moved by the router, 37 data pins over 140 ps at SS; repair alone on r25: 910 cells (0.7%), one data pin left (port scan_out[4], 164.8 ps) | r19 (commit 0decab8), r21 (commit 71760d2), r25 (commit 880804d) | open |
 
 The runs are described in `runs/`. Sign-off figures come from
 `signoff run signoff/qrt.toml` on the final database with extracted parasitics,
@@ -123,7 +137,9 @@ when the content of its inputs changes. `make handoff` collects the hand-off
 views (GDS, netlist, SPEF, SDC, LEF and Liberty for SS and FF) in
 `build/handoff`, with each Liberty view written from the final SDC without its
 driving cells. `make eco` repairs timing on the detailed-routed database with its extracted
-wires and routes again, and the finish stage reads its result. It extracts in
+wires and routes again, and the finish stage reads its result. Where the
+extraction of that route still shows a setup, hold or slew miss, the stage
+repairs and routes a second time with small margins (`flow/eco.mk`). It extracts in
 a session of its own, because extraction re-encodes the wires in memory (run
 r13). Pin access then runs once in a session of its own, and the route keeps
 the wires of every net that the repair did not change, so that the clock
