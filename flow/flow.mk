@@ -58,13 +58,23 @@ check_sdc = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) \
 	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb \
 	CHECK_ENDPOINTS=$(if $(filter shift,$(1)),0,1)
 
+# The three SDCs of a stage are checked side by side, and any failure fails it
+check_sdc_modes = \
+	$(call check_sdc,flow,$(1)) & flow_check=$$!; \
+	$(call check_sdc,func,$(1)) & func_check=$$!; \
+	$(call check_sdc,shift,$(1)) & shift_check=$$!; \
+	checks=0; \
+	wait $$flow_check || checks=1; \
+	wait $$func_check || checks=1; \
+	wait $$shift_check || checks=1; \
+	[ $$checks -eq 0 ]
+
 .PHONY: synth floorplan global_place place_legal place cts grt route eco finish flow-check early place-image b0-forecast bumps handoff
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(DONT_USE_SYNTH) $(NUM_CORES),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth && \
-	  $(call check_sdc,flow,1_synth) && $(call check_sdc,func,1_synth) && \
-	  $(call check_sdc,shift,1_synth))
+	  { $(call check_sdc_modes,1_synth); })
 
 floorplan: synth
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE_BASE),\
@@ -73,8 +83,7 @@ floorplan: synth
 global_place: floorplan
 	$(call run_stage,global_place,$(GLOBAL_PLACE_INPUTS),$(DONT_USE_BASE),\
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
-	  $(call check_sdc,flow,3_3_place_gp) && $(call check_sdc,func,3_3_place_gp) && \
-	  $(call check_sdc,shift,3_3_place_gp))
+	  { $(call check_sdc_modes,3_3_place_gp); })
 
 place: global_place
 	$(call run_stage,place,$(PLACE_INPUTS),$(DONT_USE_BASE),\
