@@ -20,3 +20,7 @@ export ECO_ROUND = 1
 ECO2_SETUP_MARGIN ?= 10
 ECO2_HOLD_MARGIN ?= 10
 ECO2_SLEW_MARGIN ?= 10
+
+# A clock gate whose flops arrive on average this much (ps) before the
+# ungated flops gets a delay buffer at its clock pin.
+export GATE_EARLY_LIMIT = 20

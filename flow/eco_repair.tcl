@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(QRT_FLOW)/slew_relay.tcl
+source $::env(QRT_FLOW)/common.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -192,6 +193,87 @@ dict for {net_name iterms} $late_pins {
 # arrival, while the route draws the net again (31 ps at engine 5's clock gate
 # on run r17, all of it hold slack that the repair counted on).
 estimate_edited $spef $clock_leaf_nets
+
+# Clock gate groups that arrive early
+# The tree stage taps each gate where its flops meet the ungated mean on its
+# own global route, and a tap can miss: engine 3's group came out 30.7 ps
+# early on r26, most of the skew that was left. On the extracted wires a gate
+# whose flops arrive on average more than GATE_EARLY_LIMIT before the ungated
+# flops gets a buffer of the tree's type in front of its clock pin, up to
+# three, each measured again before the next.
+proc gate_flop_pins {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[flop_master [$inst getMaster]]} {
+        lappend pins [get_pins [string map {\\ ""} [$inst getName]]/CLK]
+      } elseif {[pass_through_master [$inst getMaster]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_clock_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e10} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 937 "No clock arrival at [llength $pins] flop clock pins."
+  }
+  return [expr {$total / $count}]
+}
+
+set ungated_pins {}
+set gates {}
+foreach inst [flops] {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  if {[net_source $net] eq {port clk_core}} {
+    lappend ungated_pins [get_pins [string map {\\ ""} [$inst getName]]/CLK]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [clock_domain $inst] eq "clk_core"} {
+    lappend gates $inst
+  }
+}
+set gate_early_limit $::env(GATE_EARLY_LIMIT)
+set clock_master [[[$block findInst clkbuf_0_clk_core] getMaster] getName]
+for {set step 0} {$step < 3} {incr step} {
+  set ungated_mean [mean_clock_arrival $ungated_pins]
+  set delayed {}
+  foreach gate $gates {
+    set early [expr {$ungated_mean - [mean_clock_arrival [gate_flop_pins $gate]]}]
+    if {$early <= $gate_early_limit} continue
+    set clock_pin [$gate findITerm CLK]
+    set net_name [[$clock_pin getNet] getName]
+    lassign [$clock_pin getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_master -net $net_name \
+      -load_pins [list "[$gate getName]/CLK"] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_gate_delay_$clock_buffers -net_name ${prefix}_gate_delay_net_$clock_buffers
+    puts [format "ECO: clock gate %s flops %.1f ps before the ungated mean, a %s in front of its clock pin" \
+      [$gate getName] $early $clock_master]
+    lappend delayed $net_name [[$clock_pin getNet] getName]
+    incr clock_buffers
+  }
+  if {![llength $delayed]} break
+  lappend clock_leaf_nets {*}$delayed
+  estimate_edited $spef $clock_leaf_nets
+}
 report_state "before repair: extracted wires over the route estimate"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
