@@ -247,11 +247,11 @@ standard-cell area without the SRAMs.
      - 17,227
      - ``r25_eco_rerun.rst``
    * - r26
-     - rebuild from synthesis with the engines' command gates and the clk_reg tree, to global route (detailed route started)
+     - rebuild from synthesis with the engines' command gates and the clk_reg tree, to detailed route (figures at global route)
      - +12.2
      - 0.0
      - +10.1
      - 0
-     - not routed
+     - 0 router violations; DRC not run
      - 17,049
      - ``r26_command_gate_rebuild.rst``

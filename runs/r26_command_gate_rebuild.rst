@@ -115,9 +115,31 @@ Layout at global route
 .. image:: images/r26_grt.png
    :width: 100%
 
+Detailed route
+==============
+
+``make route`` at commit ``eee7014`` (14 threads, alone on the machine but
+for short scripts) took 5,364 s and ended with no violation::
+
+    [INFO DRT-0199]   Number of violations = 52435.
+    [INFO DRT-0199]   Number of violations = 9667.
+    [INFO DRT-0199]   Number of violations = 7219.
+    [INFO DRT-0199]   Number of violations = 269.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 16:49:59, elapsed time = 01:21:57, memory = 39746.06 (MB), peak = 45976.84 (MB)
+    Total wire length = 981576 um.
+    Elapsed time: 1:28:39[h:]min:sec. CPU time: user 63401.47 sys 1258.37 (1215%). Peak memory: 47080280KB.
+
+The wire is 981,576 um with 1,479,716 vias, against r23's 1,047,491 um. The
+stage peaked at 47.1 GB, within a few hundred megabytes of the machine's
+memory, with under 1 MB in its swap file.
+
 What was not run
 ================
 
-Detailed routing started on this database in the same session; its result
-is given below where it finished. The ECO, the finish stage and the sign-off
-have not run on this rebuild. The engine 3 tap was not traced further.
+The ECO, the finish stage and the sign-off have not run on this rebuild; the
+next ``make finish`` in the clone starts from this route. The engine 3 tap
+was not traced further.
