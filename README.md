@@ -47,8 +47,10 @@ have a gate of their own (r26), which also takes the hold multiplexers off
 them and brings the floorplan to 54.73%. The rebuild r26 with every change
 above reads 82.3 ps of skew at SS (59.3 ps at FF), insertion 322.7 to 405.0
 ps and SRAM leads of 31.9 to 64.0 ps at global route, where r20 read 124.2
-ps; engine 3's gate group, tapped 30.7 ps early, is most of what is left.
-Its detailed route, ECO and sign-off are the next runs. The whole sign-off
+ps; engine 3's gate group, tapped 30.7 ps early, is most of what is left,
+and the ECO now puts a delay buffer in front of a gate whose flops arrive
+more than 20 ps early on the extracted wires. r26 is routed with no
+violation; its ECO and sign-off are the next runs. The whole sign-off
 has not run on a rebuild, so the rows below that name r12 or r11 still give
 those runs' figures. The B0 stage has run end to end on r12's database
 (r21): 0.85% of cells changed and the route is clean, but the router moved
