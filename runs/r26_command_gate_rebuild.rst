@@ -133,7 +133,10 @@ for short scripts) took 5,364 s and ended with no violation::
     Total wire length = 981576 um.
     Elapsed time: 1:28:39[h:]min:sec. CPU time: user 63401.47 sys 1258.37 (1215%). Peak memory: 47080280KB.
 
-The wire is 981,576 um with 1,479,716 vias, against r23's 1,047,491 um. The
+The wire is 981,576 um with 1,479,716 vias, against r23's 1,047,491 um.
+The picture above, drawn again from ``5_route.odb`` by ``flow/place_image.py``,
+came out byte for byte the same, since the route moves no cell and the
+picture leaves out wires and fill. The
 stage peaked at 47.1 GB, within a few hundred megabytes of the machine's
 memory, with under 1 MB in its swap file.
 
