@@ -764,6 +764,11 @@ mixes clocks, so shift needs no lock-up latches. The small ``clk_reg`` domain
 fills one chain and the ``clk_core`` flops are balanced over the other
 fifteen.
 
+The shift-mode constraints hold ``scan_en`` high at the scan flops' SE pins,
+not at the port. The port also drives the test enable of every clock gate,
+and OpenSTA passes no clock edge through a gate whose enable is a constant 1,
+so holding the port would leave every flop behind a gate untimed in shift.
+
 No chain ends on the first stage of a synchroniser. That flop would then also
 drive the long net to ``scan_out``, and the extra load shortens the time it
 has to settle from metastability.

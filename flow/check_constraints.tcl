@@ -10,14 +10,9 @@ source $::env(CHECK_SDC)
 set unmatched [sta::redirect_string_end]
 set unmatched [regexp -all -inline -line {^.*STA-0(349|35[0-9]|36[0-9]).*$} $unmatched]
 
-# With scan_en held high, OpenSTA passes no edge through the clock gates and
-# leaves their registers unclocked, so shift is checked for names only.
-set setup_problems ""
-if {$::env(CHECK_ENDPOINTS)} {
-  sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
-  set setup_problems [string trim [sta::redirect_string_end]]
-}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+set setup_problems [string trim [sta::redirect_string_end]]
 
 puts "$::env(CHECK_SDC) on $::env(CHECK_ODB)"
 if {[llength $unmatched] || $setup_problems ne ""} {

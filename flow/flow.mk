@@ -55,8 +55,7 @@ endef
 
 # Constraint check of one mode's SDC on a stage's database
 check_sdc = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) \
-	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb \
-	CHECK_ENDPOINTS=$(if $(filter shift,$(1)),0,1)
+	RUN_LOG_NAME_STEM=check_$(1)_$(2) CHECK_SDC=flow/constraints/$(1).sdc CHECK_ODB=$(2).odb
 
 # The three SDCs of a stage are checked side by side, and any failure fails it
 check_sdc_modes = \
@@ -206,8 +205,9 @@ bumps: floorplan
 # Hand-off views of a revision: GDS, netlist, SPEF, SDC by mode, LEF and one
 # Liberty view a corner. Each timing view is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
-# clock-to-output. The views come from the final SDC without
-# set_driving_cell, which write_timing_model would count into every arc.
+# clock-to-output. The views come from the revision's functional SDC as
+# handed off, without set_driving_cell, which write_timing_model would count
+# into every arc.
 # $(1) ORFS command, $(2) results folder, $(3) output folder, $(4) SDC folder
 define handoff_views
 	mkdir -p $(3)
@@ -218,10 +218,10 @@ define handoff_views
 	  $(1) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS=slow \
 	    HANDOFF_MODE_SDC=$(4)/$$mode.sdc HANDOFF_SDC_OUT=$(abspath $(3))/qrt_$$mode.sdc || exit 1; \
 	done
-	grep -v '^set_driving_cell ' $(2)/6_final.sdc > $(2)/6_final_views.sdc
+	grep -v '^set_driving_cell ' $(3)/qrt_func.sdc > $(2)/qrt_func_views.sdc
 	for corner in slow fast; do \
 	  $(1) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
-	    CORNERS=$$corner HANDOFF_SDC=6_final_views.sdc HANDOFF_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) && \
+	    CORNERS=$$corner HANDOFF_SDC=qrt_func_views.sdc HANDOFF_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) && \
 	  cp $(2)/qrt_$$corner.lib $(3)/qrt_$$corner.lib || exit 1; \
 	done
 	cp $(2)/qrt.lef $(3)/qrt.lef

@@ -2,9 +2,10 @@
 #
 # The flow runs this once a corner, each in a session of its own: with both
 # corners loaded, the fast view takes the slow corner's clock-to-output. The
-# SDC is the final one without its set_driving_cell lines, because
-# write_timing_model counts the clock port's driving cell into every arc, and
-# the integrator's own driver takes its place.
+# SDC is the revision's functional one as handed off, with no driving cell,
+# because write_timing_model counts the clock port's driving cell into every
+# arc and the integrator's own driver takes its place. The implementation SDC
+# would give scan_en arcs that no delivered mode has.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb $::env(HANDOFF_SDC)

@@ -1,6 +1,7 @@
 # SRAM placement. North band: the node SRAMs in facing pairs (MY, R0) around a
 # channel that holds their two engines. South band: the map banks in two facing
-# pairs at the centre, the level table beside them, the own table at the east end.
+# pairs at the centre, then the level table (MY) and the own table (R0) facing
+# each other across the channel of the level arbiter and own-table datapath.
 
 source $::env(QRT_FLOW)/common.tcl
 
@@ -106,7 +107,7 @@ foreach {left right} $maps {
   place $right [expr {$x + $map_width + $map_channel}] $core_bottom R0
   set x [expr {$x + $pair_width + $pair_gap}]
 }
-place $level [expr {$x - $pair_gap + $map_channel}] $core_bottom R0
+place $level [expr {$x - $pair_gap + $map_channel}] $core_bottom MY
 place $own $own_x $core_bottom R0
 
 # Density caps: hold buffers of a later ECO must find room next to SRAM pins

@@ -230,6 +230,12 @@ for inst in maps:
 for inst in owns:
     if microns(core.xMax() - inst.getBBox().xMax()) > 1.0 or inst.getOrient() != "R0":
         fail(f"own table {inst.getName()} is not at the east end facing west")
+for inst in levels:
+    own_left = min(microns(own.getBBox().xMin()) for own in owns)
+    map_right = max(microns(bank.getBBox().xMax()) for bank in maps)
+    level_box = inst.getBBox()
+    if inst.getOrient() != "MY" or not map_right <= microns(level_box.xMin()) < microns(level_box.xMax()) < own_left:
+        fail(f"level table {inst.getName()} is not between the map banks and the own table facing east ({inst.getOrient()})")
 
 # Keep-outs and density caps
 halo_x, halo_y = (round(value * dbu) for value in record["halo_um"])
