@@ -164,8 +164,9 @@ must keep:
 * Every reduce, execute and delete carries its order's price and side.
 * Order entry binds a feed ID to at most one own slot at a time, and unbinds
   a pending slot once its own session reports the order filled or cancelled.
-* Order entry binds a slot again only after the unbound record of its last
-  unbind (Spikenard-QRT Interface, section Requests that meet).
+* Order entry binds a slot again only after that slot's last record, which
+  is filled, cancelled, not found or unbound (Spikenard-QRT Interface,
+  section Requests that meet).
 * Software clears ``BOOK_INCOMPLETE`` only when the book is empty.
 * The register master follows the four-phase handshake and holds its inputs
   while ``reg_req`` is high.

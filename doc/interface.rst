@@ -184,8 +184,8 @@ message removed. No other record is sent for a feed message.
    * - reduce, execute or delete of an ID not live at that side and price
      - None, ``NOT_FOUND`` counts
      - None
-   * - bind, slot in use (pending, bound, a bind in progress, or an unbind
-       still in an engine)
+   * - bind, slot in use (pending, bound, a bind in progress, or freed by a
+       removal or an unbind that the own table has not yet carried out)
      - None
      - Rejected
    * - bind, ID live
@@ -337,12 +337,15 @@ Records of one message, and of different slots
    it is dispatched, so its rejected record can overtake
    records of that slot caused by earlier messages still in the engines.
 
-A bind right after an unbind of the same slot
-   An unbind of a slot that has an engine goes through that engine's queue,
-   and the slot counts as in use until the own table has carried it out. A
-   bind of the slot dispatched before then is rejected. To bind the slot
-   again, order entry waits for the unbound record. This is also a condition
-   of use for a pending slot. Its unbind frees the slot at once, but the own
+A bind of a slot that is being freed
+   A slot stays in use until the own table has carried out the message or
+   event that frees it, which it does before it sends the slot's last record
+   (filled, cancelled, not found or unbound). A bind of the slot dispatched
+   before then is rejected. For example, a bind of slot 42 accepted on the same edge as
+   an execute that fills slot 42's order gets a rejected record, which can
+   overtake the filled record. To bind a slot again, order entry waits for
+   its last record. This is also a condition of use for a pending slot whose
+   order has not been added. Its unbind frees the slot at once, but the own
    table clears the pending map entry later, from the ID that it reads from
    the slot's row. A new bind of that slot whose row write comes first (for
    example while ``rank_ready`` is held low) leaves the new bind's map entry
@@ -408,6 +411,8 @@ not met, the records of the orders and levels involved are undefined.
 * Every reduce, execute and delete carries the price and side of its order.
 * Order entry binds a feed ID to at most one slot at a time, and unbinds a
   pending slot whose order its own session reports filled or cancelled.
+* Order entry binds a slot again only after that slot's last record
+  (filled, cancelled, not found or unbound).
 * Software clears ``BOOK_INCOMPLETE`` only when the book is empty.
 * The register master follows the handshake above and holds its inputs while
   ``reg_req`` is high.
