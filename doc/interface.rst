@@ -376,10 +376,13 @@ A bind for an order that has just left
    the two messages are.
 
 Register requests across a core reset
-   A request that the port has taken is kept through a core reset and carried
-   out once the core is out of reset, and then acknowledged. It may also have
-   been carried out before the reset. A read returns the value after the
-   reset, and a write to ``NODE_RESERVE`` leaves the written value in place.
+   A request that the port has taken is kept through a core reset, carried
+   out once the core is out of reset, and then acknowledged. A request that
+   the core carried out before the reset took effect may instead be
+   acknowledged within three ``clk_reg`` cycles of that edge. A read then
+   returns the value before the reset, and a write is undone by the reset.
+   Any other request is carried out after the reset. A read then returns the
+   value after the reset, and a write to ``NODE_RESERVE`` stays.
 
 A register write during traffic
    A write takes effect on one ``clk_core`` edge, with no fixed relation to
@@ -397,7 +400,9 @@ Counters read during traffic
    the request reaching the core and the acknowledge. The 32 bits of one
    register are taken together, but two registers read one after the other
    come from different edges. ``LIVE_LEVELS`` and ``ENGINE_FREE`` change only
-   once a removal has been carried out.
+   once a removal has been carried out. ``MAP_DROPS``, ``NODE_DROPS``,
+   ``LEVEL_DROPS`` and ``NOT_FOUND`` count when the message is carried out,
+   which can be long after it was accepted.
 
 
 Conditions of use
