@@ -24,7 +24,8 @@ Clock         Period    Runs
 The two clocks have no required relation. Every crossing between them goes
 through two-flop synchronisers, so they must be declared asynchronous at the
 chip level even when they come from one source. The two instances may share
-their clocks or have their own.
+their clocks or have their own. ``clk_reg`` may stop while no register
+request is open and neither reset is low, because the streams do not use it.
 
 The port budgets refer to the clocks as they arrive at the block's pins. If
 the chip drives the register bus from a clock that ``clk_reg`` is divided
@@ -44,8 +45,11 @@ Resets
 released at any time, alone or together, with no relation to the clocks. Each
 must stay low for at least 50 ns, and both clocks must run while either is
 low, because the block synchronises each reset into its domain and resets its
-flops synchronously. At power-up, hold both low for at least 50 ns after the
-clocks are running.
+flops synchronously. The 50 ns are enough while the ``clk_core`` period is at
+most 1.111 ns and the ``clk_reg`` period at most 10 ns. With slower clocks
+each reset is held for four periods of its own clock plus three of the
+other. At power-up, hold both low for at least that length after the clocks
+are running.
 
 After ``rst_core_n`` rises, the block clears its memories for 256
 ``clk_core`` cycles (about 290 ns) and then raises ``STATUS.READY``,
@@ -170,4 +174,5 @@ must keep:
 * Software clears ``BOOK_INCOMPLETE`` only when the book is empty.
 * The register master follows the four-phase handshake and holds its inputs
   while ``reg_req`` is high.
-* Each reset is held low for at least 50 ns with both clocks running.
+* Each reset is held low for its minimum length (section Resets) with both
+  clocks running.

@@ -298,7 +298,9 @@ Resets
 
 Each reset is synchronised in assertion and release by two flops of its own
 clock, and both clocks must run while a reset is low. Each reset must be held
-low for at least 50 ns.
+low for at least 50 ns. That is enough while the ``clk_core`` period is at
+most 1.111 ns and the ``clk_reg`` period at most 10 ns. With slower clocks
+each reset is held for four periods of its own clock plus three of the other.
 
 A core reset (``rst_core_n``) takes effect two to three ``clk_core`` edges
 after the pin falls. From that edge ``feed_ready``, ``own_ready`` and
@@ -315,7 +317,9 @@ A register reset (``rst_reg_n``) takes effect two to three ``clk_reg`` edges
 after the pin falls. ``reg_ack`` is then low and any request in progress is
 dropped. The core, its book and its registers are not affected, and the
 streams run on. A request that is high when the reset releases is taken as a
-new one.
+new one. A master whose ``reg_req`` is high during a register reset keeps it
+high until it sees ``reg_ack`` after the release, and the access may then be
+carried out twice.
 
 When both are low, each does as above. In ``test_mode`` the pins drive the
 logic directly.
@@ -421,4 +425,5 @@ not met, the records of the orders and levels involved are undefined.
 * Software clears ``BOOK_INCOMPLETE`` only when the book is empty.
 * The register master follows the handshake above and holds its inputs while
   ``reg_req`` is high.
-* Each reset is held low for at least 50 ns with both clocks running.
+* Each reset is held low for its minimum length (section Resets) with both
+  clocks running.
