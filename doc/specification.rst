@@ -610,6 +610,35 @@ the workload mix this is about 6 cycles per message, which fits the 8 cycles
 of six engines but leaves only about one cycle at seven. The workload run of
 the testbench measures both limits.
 
+That run is the case ``workload``, which ``model/gen_cases.py`` builds from
+fixed seeds. Each side has 32 levels from the touch outward, the bids from
+one tick below it and the asks from the touch itself. The level d ticks out
+(d = 0 at the best price) is aimed at round(8 + 30 exp(-d/8)) orders, which
+gives 38 at the best level, 18 at the tenth and 9 at the last, 1,016 in all.
+The fill adds every level up to its aim, the largest first, and binds the
+own orders just before their adds, a third and two thirds of the way down
+each of the four best levels of a side. The 12,000 messages that follow are
+drawn as below.
+
+* An add goes to one of the 64 levels, chosen with a weight of its shortfall
+  from the aim plus 0.3, with a quantity uniform from 1 to 399. A level that
+  emptied in the last 512 messages takes no add, and no level is opened while
+  one opened in the last 2,000 messages holds less than half its aim.
+* An execute takes the first order of the best level on a random side. It
+  fills the order in 70% of cases or when one share is left, and otherwise
+  takes a part drawn uniformly from 1 to one less than the quantity.
+* A delete takes a random order of a level outside the 64 in 70% of cases
+  while such a level exists.
+* A reduce, and every other delete, takes a random order that is not the only
+  order of one of the 64 levels. A reduce takes a part drawn as for an
+  execute, and the whole quantity in 10% of cases or when one share is left.
+
+The touch starts at 50,040 ticks and moves every 2,400 messages, by 4, 4, -3
+and 6 ticks. The next deletes then take the own orders that are no longer on
+the four best levels. Whenever one of those levels holds fewer than two own
+orders, a fresh ID is bound to a free slot that has been idle for 1,500
+messages, and the next add that may go to that level puts the order there.
+
 
 Own-order updates
 =================
