@@ -800,13 +800,17 @@ has to settle from metastability.
 Clock gates are explicit ``qrt_clock_gate`` instances of the kit's
 ``ICGx1_ASAP7_75t_R``: two per engine, one per dispatch queue and one for the
 own mirror. An engine's main gate is enabled while the engine is busy or a
-command waits. Its second gate clocks the command's ID, sequence number and
-slot, which only the event and notice outputs read, and is enabled in the
-cycle a command is taken. These registers are placed beside dispatch and the
-own table, so with a gate of their own they no longer stretch the engine's
-clock tree across the block (run r26). Their test
-enable is ``scan_en``, and the enable is forced high while the domain is in
-reset. In ``test_mode`` the reset synchronisers are bypassed as described
+command waits. Its second gate clocks the command's scrambled ID, sequence
+number and slot, and is enabled in the cycle a command is taken. The
+sequence number and slot go only to the own-table event. The ID's high part
+S[63:28] goes to the event too, is compared with the node word to confirm a
+candidate, which chooses the node SRAM's next address, and is written into a
+new node. Its low part S[27:0] goes to the removal notice and to dispatch's
+hazard check. Placement puts most of these registers beside dispatch and
+the own table, so with a gate of their own they no longer stretch the
+engine's clock tree across the block (runs r24 and r26). The gates' test
+enable is ``scan_en``, and their enable is forced high while the domain is
+in reset. In ``test_mode`` the reset synchronisers are bypassed as described
 above. The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unread, and
 the flow stitches the chains after the first global placement.
 

@@ -546,10 +546,12 @@ module qrt_engine
   assign cmd_take = cmd_valid & cmd_ready;
 
   // Command payload
-  // The ID, sequence and slot of the running command are read only by the event and
-  // notice outputs, so placement puts them beside dispatch and the own table, far from
-  // the engine. They get a clock gate of their own that opens only when a command is
-  // taken, which keeps them out of the engine's clock tree.
+  // The ID, sequence and slot of the running command have a clock gate of their own that
+  // opens only when a command is taken. Placement puts most of them beside dispatch and the
+  // own table, where on the engine's gate they would stretch its clock tree across the block.
+  // The event reads all three, and the notice and dispatch's hazard check read the ID's low
+  // part. The ID's high part is also compared with the node word to confirm a candidate,
+  // which picks the next node address, and is written into a new node.
   qrt_clock_gate u_command_gate (
     .clk(clk),
     .enable(reset | cmd_take),
