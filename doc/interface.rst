@@ -184,8 +184,8 @@ message removed. No other record is sent for a feed message.
    * - reduce, execute or delete of an ID not live at that side and price
      - None, ``NOT_FOUND`` counts
      - None
-   * - bind, slot in use (pending, bound, a bind in progress, or an unbind
-       still in an engine)
+   * - bind, slot in use (pending, bound, a bind in progress, or freed by a
+       removal or an unbind that the own table has not yet carried out)
      - None
      - Rejected
    * - bind, ID live
@@ -298,7 +298,9 @@ Resets
 
 Each reset is synchronised in assertion and release by two flops of its own
 clock, and both clocks must run while a reset is low. Each reset must be held
-low for at least 50 ns.
+low for at least 50 ns. That is enough while the ``clk_core`` period is at
+most 1.111 ns and the ``clk_reg`` period at most 10 ns. With slower clocks
+each reset is held for four periods of its own clock plus three of the other.
 
 A core reset (``rst_core_n``) takes effect two to three ``clk_core`` edges
 after the pin falls. From that edge ``feed_ready``, ``own_ready`` and
@@ -315,7 +317,9 @@ A register reset (``rst_reg_n``) takes effect two to three ``clk_reg`` edges
 after the pin falls. ``reg_ack`` is then low and any request in progress is
 dropped. The core, its book and its registers are not affected, and the
 streams run on. A request that is high when the reset releases is taken as a
-new one.
+new one. A master whose ``reg_req`` is high during a register reset keeps it
+high until it sees ``reg_ack`` after the release, and the access may then be
+carried out twice.
 
 When both are low, each does as above. In ``test_mode`` the pins drive the
 logic directly.
@@ -337,12 +341,15 @@ Records of one message, and of different slots
    it is dispatched, so its rejected record can overtake
    records of that slot caused by earlier messages still in the engines.
 
-A bind right after an unbind of the same slot
-   An unbind of a slot that has an engine goes through that engine's queue,
-   and the slot counts as in use until the own table has carried it out. A
-   bind of the slot dispatched before then is rejected. To bind the slot
-   again, order entry waits for the unbound record. This is also a condition
-   of use for a pending slot. Its unbind frees the slot at once, but the own
+A bind of a slot that is being freed
+   A slot stays in use until the own table has carried out the message or
+   event that frees it, which it does before it sends the slot's last record
+   (filled, cancelled, not found or unbound). A bind of the slot dispatched
+   before then is rejected. For example, a bind of slot 42 accepted on the same edge as
+   an execute that fills slot 42's order gets a rejected record, which can
+   overtake the filled record. To bind a slot again, order entry waits for
+   its last record. This is also a condition of use for a pending slot whose
+   order has not been added. Its unbind frees the slot at once, but the own
    table clears the pending map entry later, from the ID that it reads from
    the slot's row. A new bind of that slot whose row write comes first (for
    example while ``rank_ready`` is held low) leaves the new bind's map entry
@@ -373,10 +380,13 @@ A bind for an order that has just left
    the two messages are.
 
 Register requests across a core reset
-   A request that the port has taken is kept through a core reset and carried
-   out once the core is out of reset, and then acknowledged. It may also have
-   been carried out before the reset. A read returns the value after the
-   reset, and a write to ``NODE_RESERVE`` leaves the written value in place.
+   A request that the port has taken is kept through a core reset, carried
+   out once the core is out of reset, and then acknowledged. A request that
+   the core carried out before the reset took effect may instead be
+   acknowledged within three ``clk_reg`` cycles of that edge. A read then
+   returns the value before the reset, and a write is undone by the reset.
+   Any other request is carried out after the reset. A read then returns the
+   value after the reset, and a write to ``NODE_RESERVE`` stays.
 
 A register write during traffic
    A write takes effect on one ``clk_core`` edge, with no fixed relation to
@@ -394,7 +404,9 @@ Counters read during traffic
    the request reaching the core and the acknowledge. The 32 bits of one
    register are taken together, but two registers read one after the other
    come from different edges. ``LIVE_LEVELS`` and ``ENGINE_FREE`` change only
-   once a removal has been carried out.
+   once a removal has been carried out. ``MAP_DROPS``, ``NODE_DROPS``,
+   ``LEVEL_DROPS`` and ``NOT_FOUND`` count when the message is carried out,
+   which can be long after it was accepted.
 
 
 Conditions of use
@@ -408,7 +420,10 @@ not met, the records of the orders and levels involved are undefined.
 * Every reduce, execute and delete carries the price and side of its order.
 * Order entry binds a feed ID to at most one slot at a time, and unbinds a
   pending slot whose order its own session reports filled or cancelled.
+* Order entry binds a slot again only after that slot's last record
+  (filled, cancelled, not found or unbound).
 * Software clears ``BOOK_INCOMPLETE`` only when the book is empty.
 * The register master follows the handshake above and holds its inputs while
   ``reg_req`` is high.
-* Each reset is held low for at least 50 ns with both clocks running.
+* Each reset is held low for its minimum length (section Resets) with both
+  clocks running.

@@ -610,6 +610,35 @@ the workload mix this is about 6 cycles per message, which fits the 8 cycles
 of six engines but leaves only about one cycle at seven. The workload run of
 the testbench measures both limits.
 
+That run is the case ``workload``, which ``model/gen_cases.py`` builds from
+fixed seeds. Each side has 32 levels from the touch outward, the bids from
+one tick below it and the asks from the touch itself. The level d ticks out
+(d = 0 at the best price) is aimed at round(8 + 30 exp(-d/8)) orders, which
+gives 38 at the best level, 18 at the tenth and 9 at the last, 1,016 in all.
+The fill adds every level up to its aim, the largest first, and binds the
+own orders just before their adds, a third and two thirds of the way down
+each of the four best levels of a side. The 12,000 messages that follow are
+drawn as below.
+
+* An add goes to one of the 64 levels, chosen with a weight of its shortfall
+  from the aim plus 0.3, with a quantity uniform from 1 to 399. A level that
+  emptied in the last 512 messages takes no add, and no level is opened while
+  one opened in the last 2,000 messages holds less than half its aim.
+* An execute takes the first order of the best level on a random side. It
+  fills the order in 70% of cases or when one share is left, and otherwise
+  takes a part drawn uniformly from 1 to one less than the quantity.
+* A delete takes a random order of a level outside the 64 in 70% of cases
+  while such a level exists.
+* A reduce, and every other delete, takes a random order that is not the only
+  order of one of the 64 levels. A reduce takes a part drawn as for an
+  execute, and the whole quantity in 10% of cases or when one share is left.
+
+The touch starts at 50,040 ticks and moves every 2,400 messages, by 4, 4, -3
+and 6 ticks. The next deletes then take the own orders that are no longer on
+the four best levels. Whenever one of those levels holds fewer than two own
+orders, a fresh ID is bound to a free slot that has been idle for 1,500
+messages, and the next add that may go to that level puts the order there.
+
 
 Own-order updates
 =================
@@ -776,13 +805,17 @@ has to settle from metastability.
 Clock gates are explicit ``qrt_clock_gate`` instances of the kit's
 ``ICGx1_ASAP7_75t_R``: two per engine, one per dispatch queue and one for the
 own mirror. An engine's main gate is enabled while the engine is busy or a
-command waits. Its second gate clocks the command's ID, sequence number and
-slot, which only the event and notice outputs read, and is enabled in the
-cycle a command is taken. These registers are placed beside dispatch and the
-own table, so with a gate of their own they no longer stretch the engine's
-clock tree across the block (run r26). Their test
-enable is ``scan_en``, and the enable is forced high while the domain is in
-reset. In ``test_mode`` the reset synchronisers are bypassed as described
+command waits. Its second gate clocks the command's scrambled ID, sequence
+number and slot, and is enabled in the cycle a command is taken. The
+sequence number and slot go only to the own-table event. The ID's high part
+S[63:28] goes to the event too, is compared with the node word to confirm a
+candidate, which chooses the node SRAM's next address, and is written into a
+new node. Its low part S[27:0] goes to the removal notice and to dispatch's
+hazard check. Placement puts most of these registers beside dispatch and
+the own table, so with a gate of their own they no longer stretch the
+engine's clock tree across the block (runs r24 and r26). The gates' test
+enable is ``scan_en``, and their enable is forced high while the domain is
+in reset. In ``test_mode`` the reset synchronisers are bypassed as described
 above. The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unread, and
 the flow stitches the chains after the first global placement.
 
