@@ -251,8 +251,6 @@ class Case:
     def save(self, folder):
         model = self.model
         assert model.ambiguous_binds == 0, self.name
-        assert model.pending_alias_misses == 0, self.name
-        assert model.candidate_overflows == 0, self.name
         self.drain()
         path = os.path.join(folder, self.name + ".txt")
         with open(path, "w") as handle:

@@ -45,7 +45,6 @@ LEVEL_ROWS = 256
 NODES = 255
 SLOTS = 64
 OWN_ENGINE = 7
-MAX_CANDIDATES = 4
 MAP_SALT = (0x00, 0x5A, 0xA5, 0x3C)
 
 
@@ -331,8 +330,6 @@ class QrtModel:
         self.seq = 0
         self.last = Effects()
         self.ambiguous_binds = 0
-        self.candidate_overflows = 0
-        self.pending_alias_misses = 0
         self.displacements = 0
 
     # Queries
@@ -461,13 +458,9 @@ class QrtModel:
                 return
         node = min(self.free_nodes[engine])
 
-        # Only the first own-slot hit is offered to the add, so a pending alias ahead of the
-        # right slot leaves that slot pending
-        own_hit = None
-        for _, _, hit_engine, hit_node in self.map.lookup(scr):
-            if hit_engine == OWN_ENGINE:
-                own_hit = hit_node & 0x3F
-                break
+        # Pending slots hit by the ID, aliases included
+        own_hits = [hit_node & 0x3F for _, _, hit_engine, hit_node in self.map.lookup(scr)
+                    if hit_engine == OWN_ENGINE]
 
         # Map entry
         placed, written = self.map.insert(scr, engine, node)
@@ -497,22 +490,20 @@ class QrtModel:
         level.orders.append(order)
 
         # Pending bind of this ID
-        if own_hit is not None:
-            slot = self.slots[own_hit]
+        for slot_number in own_hits:
+            slot = self.slots[slot_number]
             if slot.state == PENDING and slot.scr >> 28 == scr >> 28:
                 slot.state = BOUND
                 slot.order = order
-                cleared = self.map.clear(scr, OWN_ENGINE, own_hit)
+                cleared = self.map.clear(scr, OWN_ENGINE, slot_number)
                 if cleared is not None:
                     self.last.cleared_rows.append(cleared)
-            elif any(other.state == PENDING and other.id == order_id for other in self.slots):
-                self.pending_alias_misses += 1
+                break
 
         self._level_records(level, seq, {})
 
     def _find(self, scr, engine, candidates):
-        # A command carries at most four candidate nodes, in way order
-        for _, _, _, node in candidates[:MAX_CANDIDATES]:
+        for _, _, _, node in candidates:
             order = self.nodes[engine].get(node)
             if order is not None and order.scr == scr:
                 return order
@@ -532,8 +523,6 @@ class QrtModel:
             return
 
         candidates = [hit for hit in self.map.lookup(scr) if hit[2] == level.engine]
-        if len(candidates) > MAX_CANDIDATES:
-            self.candidate_overflows += 1
         order = self._find(scr, level.engine, candidates)
         if order is None:
             self._count(REG_NOT_FOUND)
@@ -603,8 +592,6 @@ class QrtModel:
         if order_hits:
             engine = order_hits[0][2]
             candidates = [hit for hit in order_hits if hit[2] == engine]
-            if len(candidates) > MAX_CANDIDATES:
-                self.candidate_overflows += 1
             order = self._find(scr, engine, candidates)
             if order is None:
                 if order_id in self.orders:

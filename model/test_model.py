@@ -188,6 +188,69 @@ def test_bind_of_gone_alias_is_not_found():
     assert model.orders[live].qty == 10
 
 
+def aliases(rng, count):
+    """IDs whose scrambled values share S[27:0] and differ above it."""
+    low = rng.getrandbits(28)
+    highs = rng.sample(range(1 << 36), count)
+    return [unscramble((high << 28) | low) for high in highs]
+
+
+def test_every_alias_on_one_engine_is_bound_and_removed():
+    rng = random.Random(7)
+    for count in (5, 8):
+        model = QrtModel()
+        group = aliases(rng, count)
+        for order_id in group:
+            add(model, order_id, 3000, 10)
+        assert len(model.map.lookup(scramble(group[0]))) == count
+        for slot, order_id in enumerate(group):
+            out = bind(model, slot, order_id)
+            assert [(record["slot"], rank(record)) for record in out] == [
+                (slot, (LIVE, slot, 10 * slot, 10))]
+        if count == 5:
+            assert out[0]["seq"] == 9
+
+        # Each reduce finds its order and reports every slot at the level
+        for order_id in reversed(group):
+            out = remove(model, order_id, 3000, 1, REDUCE)
+            assert len(out) == count
+        for slot, order_id in enumerate(group):
+            out = remove(model, order_id, 3000, 0, DELETE)
+            assert rank(out[0]) == (CANCELLED, 0, 0, 0) and out[0]["slot"] == slot
+        assert model.read(0x0A) == 0 and model.read(0x0B) == 0
+        assert model.map.used() == 0
+
+
+def test_fourth_of_five_aliases_binds_live():
+    model = QrtModel()
+    group = aliases(random.Random(8), 5)
+    for order_id in group:
+        add(model, order_id, 3000, 10)
+    for slot in range(3):
+        bind(model, slot, group[slot])
+    out = bind(model, 3, group[3])
+    assert [(record["slot"], rank(record), record["seq"]) for record in out] == [
+        (3, (LIVE, 3, 30, 10), 8)]
+
+
+def test_add_binds_its_slot_behind_a_pending_alias():
+    model = QrtModel()
+    first, second = aliases(random.Random(9), 2)
+    assert bind(model, 5, first) == [] and bind(model, 6, second) == []
+    hits = model.map.lookup(scramble(second))
+    assert [hit[3] for hit in hits] == [5, 6]
+
+    # The alias in the first way is pending too, but only slot 6 holds this ID
+    out = add(model, second, 200, 1, side=0)
+    assert [(record["slot"], rank(record), record["seq"]) for record in out] == [
+        (6, (LIVE, 0, 0, 1), 2)]
+    assert model.slots[5].state == "pending" and model.slots[6].state == "bound"
+    assert [hit[3] for hit in model.map.lookup(scramble(first)) if hit[2] == 7] == [5]
+    out = add(model, first, 200, 4, side=0)
+    assert [(record["slot"], rank(record)) for record in out] == [
+        (5, (LIVE, 1, 1, 4)), (6, (LIVE, 0, 0, 1))]
+
+
 # Capacity
 
 def test_node_drop_marks_level_and_freed_mark_sets_flag():
