@@ -66,6 +66,11 @@ class Case:
         self.lines.append("I %d" % cycles)
         self.settled = False
 
+    def hold_ranks(self, cycles):
+        """rank_ready low for this many cycles, while the lines after it go on."""
+        self.lines.append("H %d" % cycles)
+        self.settled = False
+
     def drain(self):
         if self.settled:
             return
@@ -803,6 +808,8 @@ def case_alias(engines):
     case.read_counters()
     third_candidate(case, ids)
     pending_bind_moves(case, ids)
+    pending_aliases(case, ids)
+    aliases_on_one_engine(case, ids)
     return case
 
 
@@ -873,6 +880,81 @@ def pending_bind_moves(case, ids):
     case.add(group[7], BID, 4600, 8)
     case.delete(movable)
     case.read(REG_LIVE_LEVELS)
+
+
+def pending_aliases(case, ids):
+    """Two pending slots whose IDs share S[27:0]: each add binds its own slot."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("Slots 5 and 6 bound to X and Y, which share S[27:0] and are not live. X's\n"
+                 "pending entry comes first in way order. The add of Y binds slot 6, the later\n"
+                 "add of X binds slot 5")
+    base = ids.rng.getrandbits(64) & ~(3 << 28)
+    first = ids.from_scr(base)
+    second = ids.from_scr(base | (1 << 28))
+    case.bind(5, first)
+    case.bind(6, second)
+    assert [hit[3] for hit in model.map.lookup(scramble(second))] == [5, 6]
+    records = case.add(second, BID, 200, 1)
+    assert record_slots(records, LIVE) == [6]
+    case.add(ids.fresh(), BID, 200, 2)
+    records = case.add(first, BID, 200, 3)
+    assert record_slots(records, LIVE) == [5, 6]
+    case.reduce(second, 1)
+
+    case.comment("Another pair, bound the other way round, and added in bind order")
+    base = ids.rng.getrandbits(64) & ~(1 << 28)
+    third = ids.from_scr(base)
+    fourth = ids.from_scr(base | (1 << 28))
+    case.bind(7, fourth)
+    case.bind(8, third)
+    assert [hit[3] for hit in model.map.lookup(scramble(third))] == [7, 8]
+    records = case.add(fourth, BID, 201, 4)
+    assert record_slots(records, LIVE) == [7]
+    records = case.add(third, BID, 201, 5)
+    assert record_slots(records, LIVE) == [7, 8]
+    case.read(REG_NOT_FOUND)
+
+
+def aliases_on_one_engine(case, ids):
+    """Five to eight live orders with one S[27:0] at one level: every bind and removal finds its
+    order among the candidates."""
+    model = case.model
+    for count in (5, 6, 7, 8):
+        case.reset("core", 50)
+        case.comment("%d orders with one S[27:0] at bid 3000, bound to slots 0 to %d in turn, then\n"
+                     "each reduced by 1 and each deleted" % (count, count - 1))
+        low = ids.rng.getrandbits(28)
+        highs = ids.rng.sample(range(1 << 36), count)
+        group = [ids.from_scr((high << 28) | low) for high in highs]
+        for order_id in group:
+            case.add(order_id, BID, 3000, 10)
+        assert len(model.map.lookup(scramble(group[0]))) == count
+        for slot, order_id in enumerate(group):
+            records = case.bind(slot, order_id)
+            assert record_slots(records, LIVE) == [slot]
+        for order_id in reversed(group):
+            case.reduce(order_id, 1)
+        for order_id in group:
+            case.delete(order_id)
+        case.read(REG_NOT_FOUND)
+        case.read(REG_LIVE_LEVELS)
+        assert model.read(REG_NOT_FOUND) == 0
+
+        case.comment("The same orders added again, unbound, ahead of a bound order W, so that each\n"
+                     "removal shows in W's record")
+        watch = ids.fresh()
+        for order_id in group:
+            case.add(order_id, BID, 3000, 10)
+        case.add(watch, BID, 3000, 1)
+        case.bind(20, watch)
+        for order_id in group:
+            records = case.reduce(order_id, 2)
+            assert record_slots(records, LIVE) == [20]
+        for order_id in reversed(group):
+            case.execute(order_id)
+        case.read(REG_NOT_FOUND)
+        case.read(REG_LIVE_LEVELS)
 
 
 # Hazards
@@ -995,6 +1077,9 @@ def case_hazards(engines):
     case.add(ids.fresh(), ASK, 2100, 6)
     case.read_counters()
     pending_clears_queued(case, ids)
+    level_refilled_at_once(case, ids)
+    level_refilled_behind_full_queue(case, ids)
+    bound_slot_then_alias(case, ids)
     return case
 
 
@@ -1048,6 +1133,116 @@ def pending_clears_queued(case, ids):
         case.bind(56 + index, order_id)
     case.read(REG_MAP_DROPS)
     case.read_counters()
+
+
+def level_refilled_at_once(case, ids):
+    """The last order of a level is deleted and the next message adds to that level."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("Level at ask 599159 with one order B. B is deleted, C is added there on the\n"
+                 "next cycle and bound to slot 35 three cycles later. Whether the level is kept\n"
+                 "or created again, it holds C, and slot 35 sees every later message there")
+    first = ids.fresh()
+    case.add(first, ASK, 599159, 100)
+    case.drain()
+
+    # Strict mode would drain before the add, since the level's removal is still in flight
+    case.strict = False
+    second = ids.fresh()
+    case.delete(first)
+    case.add(second, ASK, 599159, 74)
+    case.idle(2)
+    case.bind(35, second)
+    case.strict = True
+    case.read(REG_LIVE_LEVELS)
+    assert model.read(REG_LIVE_LEVELS) == 1
+
+    third = ids.fresh()
+    case.add(third, ASK, 599159, 20)
+    case.reduce(third, 5)
+    case.add(ids.fresh(), ASK, 599159, 30)
+    case.delete(third)
+    case.read(REG_LIVE_LEVELS)
+    case.delete(second)
+    case.read(REG_LIVE_LEVELS)
+
+
+def level_refilled_behind_full_queue(case, ids):
+    """A level empties and refills in engine 0 while dispatch waits for room in engine 1."""
+    model = case.model
+    for ahead in (0, 10):
+        case.reset("core", 50)
+        case.comment("Level L1 at bid 1000 with one order b on engine 0, level L2 at bid 2000 on\n"
+                     "engine 1 with own order o (slot 1) and 40 more. With rank_ready low,\n"
+                     "%d reduces at L2, delete b, add c at L1 and the other %d reduces at L2 back\n"
+                     "to back: L2's records back up into engine 1, and engine 0 carries out the\n"
+                     "delete and the add while dispatch waits. L1 is live afterwards and holds c"
+                     % (ahead, 40 - ahead))
+        lone = ids.fresh()
+        case.add(lone, BID, 1000, 10)
+        own = ids.fresh()
+        case.add(own, BID, 2000, 50)
+        others = [ids.fresh() for _ in range(40)]
+        for order_id in others:
+            case.add(order_id, BID, 2000, 20)
+        case.bind(1, own)
+        assert model.level(BID, 1000).engine == 0 and model.level(BID, 2000).engine == 1
+        case.drain()
+
+        case.strict = False
+        case.hold_ranks(600)
+        for order_id in others[:ahead]:
+            case.reduce(order_id, 1)
+        case.delete(lone)
+        refill = ids.fresh()
+        case.add(refill, BID, 1000, 15)
+        for order_id in others[ahead:]:
+            case.reduce(order_id, 1)
+        case.strict = True
+        case.read(REG_LIVE_LEVELS)
+        assert model.read(REG_LIVE_LEVELS) == 2
+
+        case.comment("c is bound and a later add at L1 reports it")
+        case.bind(2, refill)
+        case.add(ids.fresh(), BID, 1000, 25)
+        case.reduce(refill, 5)
+        case.delete(refill)
+        case.read(REG_LIVE_LEVELS)
+
+
+def bound_slot_then_alias(case, ids):
+    """The add of a pending ID binds its slot, and an alias of the ID is added a few cycles on."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("Slot 44 is bound to X before X is added at ask 5000, behind order A. An alias\n"
+                 "X2 of X is added at bid 9000 1 to 30 cycles after X, then A is reduced. X2\n"
+                 "binds no slot and frees none, so slot 44 gets a record for the reduce. X and\n"
+                 "X2 are deleted before the next gap, so that every gap meets the same book")
+    head = ids.fresh()
+    case.add(head, ASK, 5000, 1000)
+    case.drain()
+    for gap in range(1, 31):
+        order_id = ids.fresh()
+        alias = alias_of(ids, order_id)
+        case.bind(44, order_id)
+        case.drain()
+
+        # The alias's map way depends only on when X's pending entry is cleared
+        case.strict = False
+        records = case.add(order_id, ASK, 5000, 10)
+        assert record_slots(records, LIVE) == [44]
+        if gap > 1:
+            case.idle(gap - 1)
+        case.add(alias, BID, 9000, 10)
+        records = case.reduce(head, 1)
+        assert record_slots(records, LIVE) == [44]
+        case.strict = True
+        case.drain()
+        records = case.delete(order_id)
+        assert record_slots(records, CANCELLED) == [44]
+        case.delete(alias)
+        case.drain()
+    case.read(REG_NOT_FOUND)
 
 
 # Own count
@@ -1935,6 +2130,20 @@ def case_registers(engines):
         case.delete(order_id)
     for address in range(256):
         case.read(address)
+
+    case.comment("One order at bid 800, then 20 deletes of unknown IDs back to back, in turn at\n"
+                 "bid 801 (no level) and bid 800 (a level, but no map entry). NOT_FOUND counts\n"
+                 "all 20, whichever price comes first")
+    case.write(REG_CONTROL, 2)
+    case.add(ids.fresh(), BID, 800, 5)
+    for first in (801, 800):
+        case.drain()
+        start = model.read(REG_NOT_FOUND)
+        for index in range(20):
+            price = first if index % 2 == 0 else 1601 - first
+            case.feed(ids.fresh(), BID, price, 0, DELETE)
+        case.read(REG_NOT_FOUND)
+        assert model.read(REG_NOT_FOUND) == start + 20
     return case
 
 

@@ -145,6 +145,7 @@ module qrt_tb;
   bit     need_ready = 1'b1;
   bit     reg_lock = 1'b0;
   int     injecting = 0;
+  int     rank_holds = 0;
   bit     id_known = 1'b0;
   logic [31:0] id_value = '0;
 
@@ -536,12 +537,12 @@ module qrt_tb;
           command.kind = word[0];
           command.data = data;
         end
-        "I": begin
+        "I", "H": begin
           count = $sscanf(content, "%s %d", word, number);
           if (count != 2 || number < 0) begin
-            fail($sformatf("%s line %0d: bad I line", case_path, line_number));
+            fail($sformatf("%s line %0d: bad %s line", case_path, line_number, word));
           end
-          command.kind = "I";
+          command.kind = word[0];
           command.value = number;
         end
         "D": begin
@@ -590,7 +591,7 @@ module qrt_tb;
     foreach (commands[i]) begin
       case (commands[i].kind)
         "F", "O": budget += 150;
-        "I": budget += commands[i].value;
+        "I", "H": budget += commands[i].value;
         "D": budget += 1000;
         "W", "R": budget += 400;
         "Z": budget += 3000 + commands[i].value / core_period_ps;
@@ -610,6 +611,15 @@ module qrt_tb;
 
   task automatic unlock_register_port();
     reg_lock = 1'b0;
+  endtask
+
+  // Rank output held back by an H line while later lines go on
+  task automatic hold_rank_ready(input longint cycles);
+    rank_holds++;
+    rank_ready = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rank_holds--;
+    rank_ready = (rank_holds == 0);
   endtask
 
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
@@ -944,6 +954,16 @@ module qrt_tb;
     if (kind == "M") begin
       window_open = (commands[index].value != 0);
       window_marked = 1'b1;
+      return;
+    end
+    if (kind == "H") begin
+      if (test_name == "backpressure") begin
+        fail($sformatf("line %0d: H line in the run that drives rank_ready at random",
+                       commands[index].line));
+      end
+      fork
+        hold_rank_ready(commands[index].value);
+      join_none
       return;
     end
 
