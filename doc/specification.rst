@@ -601,7 +601,9 @@ live orders in 64 levels, deeper near the touch, with 16 own orders in 8
 levels) an engine spends about 26 cycles on a message, including its level
 reads and write-back. Levels go to the engine with the most free nodes, so the
 busiest engine carries about 30% of the messages, which keeps it busy for
-about 7.8 of every 8 cycles.
+about 7.8 of every 8 cycles. With fewer than six engines the workload keeps
+about 1,000 x N_ENGINES / 6 live orders. The case generator builds only the
+six-engine book, so the rate at four and five engines has not been measured.
 
 The dispatch window is the second limit. We estimate it at about 4 cycles for
 a reduce, execute or delete, about 5 for an add at an existing level and 7 for
@@ -759,7 +761,9 @@ request.
 Minimum reset length
 --------------------
 
-Each reset must be held low for at least 50 ns. The length must cover the
+Each reset must be held low for at least 50 ns with ``clk_core`` at 1.111 ns
+or faster and ``clk_reg`` at 10 ns or faster. With slower clocks each reset is
+held for four periods of its own clock and three of the other. The length must cover the
 asynchronous edge waiting for a clock edge, the two synchroniser stages, one
 more edge for the clock gates to open and the gated flops to clear, and the
 crossing of the reset into the other domain, whose synchroniser must see the
@@ -1046,7 +1050,7 @@ bucket-head writes are registered, because the state decode into the 1,152
 head flops was the worst setup path of run r12. One more was made on 26
 December 2026 (run r26): each engine's command ID, sequence number and slot
 moved to registers behind a second clock gate of the engine. Placement puts
-these registers beside dispatch and the own table, 100 to 150 um from the
+most of these registers beside dispatch and the own table, 100 to 150 um from the
 rest of the engine, and on one gate they gave the engine's clock tree its
 latest leaves (runs r20 and r24). The new gate opens only when a command is
 taken, so the hold multiplexers of those registers are gone as well.
