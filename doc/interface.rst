@@ -394,8 +394,9 @@ A register write during traffic
    dispatched after that edge, so its cut in the stream is free. A clear of
    ``BOOK_INCOMPLETE`` loses to a drop or a freed marked level on the same
    edge, and records of messages dispatched before the clear still say
-   incomplete when they are sent after it. A counter clear wins over a count
-   on the same edge, and which events fall before it is free. For an exact
+   incomplete when they are sent after it. A counter clear keeps the counts
+   of its own edge, which then stand in the cleared counter, and which events
+   fall before the clear is free. For an exact
    outcome, software writes while the streams are idle, and clears
    ``BOOK_INCOMPLETE`` only when the book is empty.
 
