@@ -483,9 +483,18 @@ For each kind of message, dispatch does the following:
   bind has taken or lower the count of the newer order's level.
 
 A level-empty notice frees the row only if no queued or running command names
-the level. The row is unlinked from its chain (a walk finds its predecessor)
-and returned to the free bitmap, and ``BOOK_INCOMPLETE`` is set if the row
-carried the mark.
+the level and the row's root still reads zero. The row is unlinked from its
+chain (a walk finds its predecessor) and returned to the free bitmap, and
+``BOOK_INCOMPLETE`` is set if the row carried the mark. Because the engine
+takes its next command while its notice is held, an add at the same level can
+be running when dispatch takes the notice, or can already have finished.
+Dispatch therefore registers the level as in use when it takes the notice, if
+an entry of that engine's queue, the command being pushed or the engine's
+running command (until that command has handed over a notice) names the
+level. It also checks the root in the first row read of the unlink walk. Engine
+writes to the row are done by then, since an engine that is still to write it
+counts as running. A level kept this way is freed by the notice of the next
+removal that empties it.
 
 A freed row can be reused while a count change for its old level still waits
 in the own table. The new-level commit therefore writes every field of the row
@@ -537,7 +546,9 @@ takes at most 10 steps.
   its successor, updating counts, shares and balance on the way up with up to
   five rotations, and writes live = 0 into the freed node. It then notifies
   dispatch (node free, map clear, and level empty when the tree is empty,
-  after the level write-back).
+  after the level write-back). A reduce, execute or delete that confirms no
+  candidate at a level whose root is zero sends a level-empty notice alone,
+  because dispatch may have kept the row for it.
 * Bind confirms the candidates and walks to the root, whose parent field
   names the level, for the rank. It reports found or missed.
 * Unbind does no SRAM work and is passed on in order.

@@ -63,6 +63,7 @@ module qrt #(
   cmd_op_t [N_ENGINES-1:0] engine_op;
   logic [N_ENGINES-1:0][27:0] engine_scr;
   logic [N_ENGINES-1:0][7:0] engine_level;
+  logic [N_ENGINES-1:0] engine_level_valid;
   logic [N_ENGINES-1:0] engine_not_found;
 
   // Level table
@@ -173,6 +174,7 @@ module qrt #(
     .engine_op(engine_op),
     .engine_scr(engine_scr),
     .engine_level(engine_level),
+    .engine_level_valid(engine_level_valid),
     .level_req_valid(dispatch_level_req_valid),
     .level_req_ready(dispatch_level_req_ready),
     .level_req(dispatch_level_req),
@@ -225,6 +227,7 @@ module qrt #(
       .running_op(engine_op[e]),
       .running_scr(engine_scr[e]),
       .running_level(engine_level[e]),
+      .running_level_valid(engine_level_valid[e]),
       .not_found(engine_not_found[e])
     );
 

@@ -22,11 +22,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   input  logic [N_ENGINES-1:0] engine_busy,
   input  qrt_pkg::cmd_op_t [N_ENGINES-1:0] engine_op,
   input  logic [N_ENGINES-1:0][27:0] engine_scr,
-  // The running command at a level-empty notice is the removal that sent it, so only queued
-  // commands are checked against the level and the running level is not needed.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [N_ENGINES-1:0][7:0] engine_level,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [N_ENGINES-1:0] engine_level_valid,
   output logic level_req_valid,
   input  logic level_req_ready,
   output qrt_pkg::level_req_t level_req,
@@ -148,6 +145,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic row_incomplete;
   logic row_next_valid;
   logic [LEVEL_W-1:0] row_next;
+  logic row_empty;
   logic empty_next_valid;
   logic [LEVEL_W-1:0] empty_next;
   logic empty_incomplete;
@@ -454,6 +452,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   assign notice_ready = notice_take ? notice_pick : '0;
   assign own_notice_ready = notice_take && !(|notice_valid);
 
+  // A level is in use while a command for it is queued, being pushed or running. The engine
+  // takes its next command as soon as its notice is held, so the running command can be a
+  // later one at the same level. The removal that sent the notice no longer counts.
   always_comb begin
     for (int e = 0; e < N_ENGINES; e++) begin
       engine_in_use[e] = 1'b0;
@@ -463,6 +464,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
         end
       end
       if (push_fire && push_engine == ENGINE_W'(e) && push_cmd.op != CMD_BIND && push_cmd.op != CMD_UNBIND && push_cmd.level == notice[e].level) begin
+        engine_in_use[e] = 1'b1;
+      end
+      if (engine_level_valid[e] && engine_level[e] == notice[e].level) begin
         engine_in_use[e] = 1'b1;
       end
     end
@@ -771,16 +775,16 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       row_incomplete <= level_rsp_row[ROW_INCOMPLETE];
       row_next_valid <= level_rsp_row[ROW_NEXT_VALID];
       row_next <= level_rsp_row[ROW_NEXT +: LEVEL_W];
+      row_empty <= level_rsp_row[ROW_ROOT +: NODE_W] == 8'd0;
     end
   end
 
-  // First step of a notice: the map clear, else the freeing of an empty level
+  // First step of a notice. The level check waits for the registered in-use flag in S_CLEAR,
+  // which keeps the engines' running state off the window's next-state logic.
   always_comb begin
     notice_state = S_IDLE;
-    if (sel_map_clear) begin
+    if (sel_map_clear || sel_level_empty) begin
       notice_state = S_CLEAR;
-    end else if (sel_level_empty && !sel_in_use) begin
-      notice_state = S_WALK_REQ;
     end
   end
 
@@ -854,7 +858,10 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
               end
             end
             WALK_READ_EMPTY: begin
-              if (row_next_valid) begin
+              // An add that finished while the notice waited has refilled the tree, so the row stays
+              if (!row_empty) begin
+                state <= S_IDLE;
+              end else if (row_next_valid) begin
                 state <= S_WALK_REQ;
                 walk_purpose <= WALK_FIND_END;
               end else begin

@@ -31,6 +31,7 @@ module qrt_engine
   output cmd_op_t     running_op,
   output logic [27:0] running_scr,
   output logic [7:0]  running_level,
+  output logic        running_level_valid,
   output logic        not_found
 );
 
@@ -505,6 +506,7 @@ module qrt_engine
   logic write_needed;
   logic event_expected;
   logic event_done;
+  logic notice_needed;
   logic notice_done;
   logic finish_done;
 
@@ -530,9 +532,12 @@ module qrt_engine
     // sends one because it may bind that slot, and a level operation waits for its row first.
     event_expected = is_bind | (command.op == CMD_UNBIND) | ((is_add | found) & ~(level_own_none & ~command.own_valid));
     event_valid = (state == S_FINISH) & event_expected & ~event_taken & (~level_read_op | level_have);
-    notice_valid = (state == S_FINISH) & removal & ~notice_taken & level_have & (~write_needed | write_granted);
+    // A removal that finds nothing at an empty level also reports the level empty, because
+    // dispatch keeps a row while a command for it is queued and would otherwise never free it.
+    notice_needed = removal | (level_read_op & ~is_add & ~found & (level_root == 8'd0));
+    notice_valid = (state == S_FINISH) & notice_needed & ~notice_taken & level_have & (~write_needed | write_granted);
     event_done = ~event_expected | event_taken | (event_valid & event_ready);
-    notice_done = ~removal | notice_taken | (notice_valid & notice_ready);
+    notice_done = ~notice_needed | notice_taken | (notice_valid & notice_ready);
     finish_done = event_done & notice_done & (~level_read_op | level_have) & (~write_needed | write_granted);
   end
 
@@ -1378,8 +1383,8 @@ module qrt_engine
 
   // Notice to dispatch
   always_comb begin
-    notice.node_free = 1'b1;
-    notice.map_clear = 1'b1;
+    notice.node_free = removal;
+    notice.map_clear = removal;
     notice.level_empty = final_root == 8'd0;
     notice.node = x_addr;
     notice.scr_low = command_scr[27:0];
@@ -1397,6 +1402,10 @@ module qrt_engine
   end
   assign running_scr = busy ? command_scr[27:0] : 28'd0;
   assign running_level = busy ? command.level : 8'd0;
+
+  // The running command can still change its level's tree until it hands over its notice
+  assign running_level_valid = busy & level_read_op & ~notice_taken;
+
   assign not_found = not_found_pulse;
 
 endmodule

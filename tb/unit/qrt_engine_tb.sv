@@ -51,6 +51,7 @@ module qrt_engine_tb;
   cmd_op_t running_op;
   logic [27:0] running_scr;
   logic [7:0] running_level;
+  logic running_level_valid;
   logic not_found;
 
   qrt_engine #(
@@ -79,6 +80,7 @@ module qrt_engine_tb;
     .running_op(running_op),
     .running_scr(running_scr),
     .running_level(running_level),
+    .running_level_valid(running_level_valid),
     .not_found(not_found)
   );
 
@@ -724,6 +726,14 @@ module qrt_engine_tb;
         c.qty = pick_qty();
         fill_candidates(c, 0);
         expect_not_found = 1'b1;
+        // At an empty level the miss reports the level empty, with no node or map work
+        if (size == 0) begin
+          expect_notice = 1'b1;
+          expected_notice = '0;
+          expected_notice.level_empty = 1'b1;
+          expected_notice.scr_low = c.scr[27:0];
+          expected_notice.level = c.level;
+        end
         category = 5;
       end
       5: begin
@@ -812,6 +822,10 @@ module qrt_engine_tb;
       fail($sformatf("%0d events for %s, expected %0d", got_events, op.name(), expect_event));
     end else if (expect_event && got_event[0] != expected_event) begin
       fail($sformatf("%s event differs\n  got      %s\n  expected %s", op.name(), event_text(got_event[0]), event_text(expected_event)));
+    end
+    // The node field means something only with node_free
+    if (expect_notice && !expected_notice.node_free) begin
+      expected_notice.node = got_notice[0].node;
     end
     if (got_notices != (expect_notice ? 1 : 0)) begin
       fail($sformatf("%0d notices for %s, expected %0d", got_notices, op.name(), expect_notice));

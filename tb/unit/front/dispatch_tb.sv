@@ -25,6 +25,7 @@ module dispatch_tb;
   cmd_op_t [N-1:0] engine_op;
   logic [N-1:0][27:0] engine_scr;
   logic [N-1:0][7:0] engine_level;
+  logic [N-1:0] engine_level_valid;
   logic dispatch_level_valid;
   logic dispatch_level_ready;
   level_req_t dispatch_level_req;
@@ -76,6 +77,7 @@ module dispatch_tb;
     .engine_op(engine_op),
     .engine_scr(engine_scr),
     .engine_level(engine_level),
+    .engine_level_valid(engine_level_valid),
     .level_req_valid(dispatch_level_valid),
     .level_req_ready(dispatch_level_ready),
     .level_req(dispatch_level_req),
@@ -551,16 +553,19 @@ module dispatch_tb;
   notice_t stub_content [N];
   cmd_op_t stub_op [N];
   logic [27:0] stub_scr [N];
+  logic [7:0] stub_level [N];
   int notice_taken_cycle [N];
   logic [27:0] notice_taken_scr [N];
   int cycle = 0;
 
+  // A stub with its notice posted counts as idle, as an engine is once the notice is held
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      engine_busy[e] = stub_busy[e];
+      engine_busy[e] = stub_busy[e] && !stub_notice[e];
       engine_op[e] = stub_op[e];
       engine_scr[e] = stub_scr[e];
-      engine_level[e] = '0;
+      engine_level[e] = stub_level[e];
+      engine_level_valid[e] = engine_busy[e] && stub_op[e] != CMD_BIND && stub_op[e] != CMD_UNBIND;
       notice_valid[e] = stub_notice[e];
       notice[e] = stub_content[e];
     end
@@ -735,12 +740,14 @@ module dispatch_tb;
         stub_busy_left[e] = $urandom_range(0, stub_delay[e]);
         stub_op[e] = seen_cmd[e].op;
         stub_scr[e] = seen_cmd[e].scr[27:0];
+        stub_level[e] = seen_cmd[e].level;
       end
       cmd_ready[e] = !stub_busy[e] && $urandom_range(0, 3) != 0;
     end
   end
 
-  // Random engine write-backs of root and tail, so dispatch meets a busy level port
+  // Random engine write-backs of the tail, so dispatch meets a busy level port. The root stays
+  // zero, since dispatch keeps a row whose root it reads nonzero.
   logic writeback_on = 1'b1;
 
   for (genvar e = 0; e < N; e++) begin : g_writeback
@@ -753,7 +760,7 @@ module dispatch_tb;
         engine_req_valid[e] <= 1'b1;
         engine_req[e].row <= 8'($urandom);
         engine_req[e].mask <= 64'h0000_3FFF_C000_0000;
-        engine_req[e].wdata <= {$urandom, $urandom};
+        engine_req[e].wdata <= {$urandom, $urandom} & ~(64'hFF << ROW_ROOT);
         engine_req[e].own_delta <= OWN_DELTA_NONE;
       end
     end
@@ -1175,6 +1182,7 @@ module dispatch_tb;
       stub_busy_left[e] = 0;
       stub_op[e] = CMD_ADD;
       stub_scr[e] = '0;
+      stub_level[e] = '0;
       stub_content[e] = '0;
       notice_taken_cycle[e] = 0;
       notice_taken_scr[e] = '0;
