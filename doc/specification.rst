@@ -465,7 +465,10 @@ For each kind of message, dispatch does the following:
   hits a pending own slot, the slot's number goes with the command.
 * A reduce, execute or delete looks up its level (a miss counts in
   ``NOT_FOUND``), takes as candidates the map hits whose engine is the level's
-  engine (none counts in ``NOT_FOUND``), and queues the command.
+  engine (none counts in ``NOT_FOUND``), and queues the command. A walk that
+  ends with no candidate opens the window for the next removal, which can
+  find its bucket empty in the same cycle, so dispatch passes on a count of up
+  to two misses a cycle.
 * A bind to a slot that is not free is answered directly with a rejected
   record, which can therefore overtake records of that slot still in the
   engines. Otherwise, if the ID hits live orders, the hits of the first hit's

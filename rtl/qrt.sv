@@ -107,7 +107,7 @@ module qrt #(
   logic map_drop;
   logic node_drop;
   logic level_drop;
-  logic dispatch_not_found;
+  logic [1:0] dispatch_not_found;
   logic [8:0] live_levels;
   logic [N_ENGINES-1:0][7:0] engine_free;
   logic request_toggle;

@@ -44,7 +44,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   output logic map_drop,
   output logic node_drop,
   output logic level_drop,
-  output logic not_found,
+  output logic [1:0] not_found,
   output logic [8:0] live_levels,
   output logic [N_ENGINES-1:0][7:0] engine_free
 );
@@ -1156,7 +1156,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       map_drop <= 1'b0;
       node_drop <= 1'b0;
       level_drop <= 1'b0;
-      not_found <= 1'b0;
+      not_found <= 2'd0;
     end else begin
       if (book_set) begin
         book_incomplete <= 1'b1;
@@ -1166,7 +1166,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       level_drop <= add_decide && !add_level_ok;
       node_drop <= add_decide && add_level_ok && !add_node_ok;
       map_drop <= state == S_SEARCH && map_search_done && !map_search_found && w_add;
-      not_found <= (msg_take && !msg.own && msg.kind != MSG_ADD && !head_read_valid) || (check_lookup && w_removal && (row_match ? !row_has_candidate : !row_next_valid));
+      // A removal that ends its walk with no candidate opens the window for the next one, which
+      // can miss on its bucket in the same cycle, so the two misses are counted apart
+      not_found <= 2'(msg_take && !msg.own && msg.kind != MSG_ADD && !head_read_valid) + 2'(check_lookup && w_removal && (row_match ? !row_has_candidate : !row_next_valid));
     end
   end
 

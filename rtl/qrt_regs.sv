@@ -23,7 +23,7 @@ module qrt_regs #(
   input  logic        map_drop,
   input  logic        node_drop,
   input  logic        level_drop,
-  input  logic        dispatch_not_found,
+  input  logic [1:0]  dispatch_not_found,
   input  logic [N_ENGINES-1:0] engine_not_found,
   input  logic [8:0]  live_levels,
   input  logic [N_ENGINES-1:0][7:0] engine_free,
@@ -55,7 +55,8 @@ module qrt_regs #(
   logic [31:0] read_value;
   logic clear_counters;
   logic [COUNTERS-2:0] pulses;
-  logic [N_ENGINES:0] not_found_pulses;
+  logic [N_ENGINES-1:0] engine_not_found_pulses;
+  logic [1:0] dispatch_not_found_count;
   logic [3:0] not_found_sum;
   logic [3:0] not_found_total;
   logic [COUNTERS-1:0][31:0] counters;
@@ -171,20 +172,22 @@ module qrt_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pulses <= '0;
-      not_found_pulses <= '0;
+      engine_not_found_pulses <= '0;
+      dispatch_not_found_count <= '0;
       not_found_sum <= '0;
     end else begin
       // Counter order follows the addresses 0x04 to 0x09
       pulses <= {level_drop, node_drop, map_drop, record_sent, own_accepted, feed_accepted};
-      not_found_pulses <= {engine_not_found, dispatch_not_found};
+      engine_not_found_pulses <= engine_not_found;
+      dispatch_not_found_count <= dispatch_not_found;
       not_found_sum <= not_found_total;
     end
   end
 
   always_comb begin
-    not_found_total = '0;
-    for (int i = 0; i <= N_ENGINES; i++) begin
-      not_found_total = not_found_total + 4'(not_found_pulses[i]);
+    not_found_total = 4'(dispatch_not_found_count);
+    for (int i = 0; i < N_ENGINES; i++) begin
+      not_found_total = not_found_total + 4'(engine_not_found_pulses[i]);
     end
     for (int i = 0; i < COUNTERS - 1; i++) begin
       increments[i] = 4'(pulses[i]);

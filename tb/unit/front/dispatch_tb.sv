@@ -46,7 +46,7 @@ module dispatch_tb;
   logic map_drop;
   logic node_drop;
   logic level_drop;
-  logic not_found;
+  logic [1:0] not_found;
   logic [8:0] live_levels;
   logic [N-1:0][7:0] engine_free;
 
