@@ -465,10 +465,11 @@ For each kind of message, dispatch does the following:
   hits a pending own slot, the slot's number goes with the command.
 * A reduce, execute or delete looks up its level (a miss counts in
   ``NOT_FOUND``), takes as candidates the map hits whose engine is the level's
-  engine (none counts in ``NOT_FOUND``), and queues the command. A walk that
-  ends with no candidate opens the window for the next removal, which can
-  find its bucket empty in the same cycle, so dispatch passes on a count of up
-  to two misses a cycle.
+  engine (none counts in ``NOT_FOUND``), and queues the command. A command
+  has a candidate place for each of the eight map ways, so every hit of the
+  engine goes with it. A walk that ends with no candidate opens the window
+  for the next removal, which can find its bucket empty in the same cycle, so
+  dispatch passes on a count of up to two misses a cycle.
 * A bind to a slot that is not free is answered directly with a rejected
   record, which can therefore overtake records of that slot still in the
   engines. Otherwise, if the ID hits live orders, the hits of the first hit's
@@ -540,11 +541,12 @@ takes at most 10 steps.
 * Add writes the new node (live, S[63:28], quantity, empty subtrees) as the
   right child of the tail, or as the root, rebalances with at most one
   rotation and walks up. Its rank is every order before it.
-* Reduce and execute confirm the candidates in order (live, and S[63:28]
-  equal). If none confirms, the command ends with a not-found pulse. If the
-  amount is below the quantity, the engine writes the new quantity and walks
-  up, lowering the share total of every ancestor that holds the node in its
-  left subtree. Otherwise it removes the order as a delete does.
+* Reduce and execute confirm the candidates in way order (live, and S[63:28]
+  equal), two cycles for each. If none confirms, the command ends with a
+  not-found pulse. If the amount is below the quantity, the engine writes the
+  new quantity and walks up, lowering the share total of every ancestor that
+  holds the node in its left subtree. Otherwise it removes the order as a
+  delete does.
 * Delete confirms, walks for the rank, then removes the node by splicing in
   its successor, updating counts, shares and balance on the way up with up to
   five rotations, and writes live = 0 into the freed node. It then notifies

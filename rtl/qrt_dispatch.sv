@@ -235,8 +235,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // Candidates and first hits
   logic [ENGINE_W-1:0] filter_engine;
   logic [7:0] candidate_hits;
-  logic [3:0] cand_valid;
-  logic [3:0][NODE_W-1:0] cand_node;
+  logic [7:0] cand_valid;
+  logic [7:0][NODE_W-1:0] cand_node;
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
   logic own_hit_any;
@@ -536,24 +536,15 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     .insert_node(map_insert_node)
   );
 
-  // Hits of the engine that owns the level, at most four in way order
+  // Hits of the engine that owns the level, each in the candidate place of its way
   assign filter_engine = state == S_WALK_CHECK ? row_engine : dec_engine;
 
   always_comb begin
-    logic [2:0] taken;
     for (int way = 0; way < 8; way++) begin
       candidate_hits[way] = map_hit[way] && map_hit_engine[way] == filter_engine;
+      cand_node[way] = candidate_hits[way] ? map_hit_node[way] : '0;
     end
-    cand_valid = '0;
-    cand_node = '0;
-    taken = 3'd0;
-    for (int way = 0; way < 8; way++) begin
-      if (candidate_hits[way] && !taken[2]) begin
-        cand_valid[taken[1:0]] = 1'b1;
-        cand_node[taken[1:0]] = map_hit_node[way];
-        taken = taken + 3'd1;
-      end
-    end
+    cand_valid = candidate_hits;
   end
 
   // First order hit and first own-slot hit
@@ -632,7 +623,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       push_cmd.cand_node = '0;
     end
     if (w_add) begin
-      push_cmd.cand_valid = 4'b0001;
+      push_cmd.cand_valid = 8'b0000_0001;
       push_cmd.cand_node = '0;
       push_cmd.cand_node[0] = dec_node;
       push_cmd.own_valid = dec_own_valid;

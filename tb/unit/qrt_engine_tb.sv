@@ -465,30 +465,30 @@ module qrt_engine_tb;
   // Candidate list: the true node (if any) among decoys, in random way order
   task automatic fill_candidates(inout cmd_t c, input int true_node);
     int decoys;
-    int slots [4];
-    logic [7:0] nodes [4];
-    logic valid [4];
+    int slots [8];
+    logic [7:0] nodes [8];
+    logic valid [8];
     int decoy;
     int position;
     int j;
     int swap;
-    decoys = random_below(4);
+    decoys = random_below(8);
     if (true_node == 0 && decoys == 0 && random_below(4) != 0) begin
       decoys = 1;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 8; i++) begin
       nodes[i] = 8'(1 + random_below(255));
       valid[i] = 1'b0;
       slots[i] = i;
     end
-    for (int i = 0; i < 4; i++) begin
-      j = random_below(4);
+    for (int i = 0; i < 8; i++) begin
+      j = random_below(8);
       swap = slots[i];
       slots[i] = slots[j];
       slots[j] = swap;
     end
     position = 0;
-    for (int i = 0; i < decoys && position < 4; i++) begin
+    for (int i = 0; i < decoys && position < 8; i++) begin
       do begin
         decoy = 1 + random_below(255);
       end while (decoy == true_node);
@@ -497,14 +497,16 @@ module qrt_engine_tb;
       position++;
     end
     if (true_node != 0) begin
-      if (position == 4) begin
-        position = 3;
+      if (position == 8) begin
+        position = 7;
       end
       valid[slots[position]] = 1'b1;
       nodes[slots[position]] = 8'(true_node);
     end
-    c.cand_valid = {valid[3], valid[2], valid[1], valid[0]};
-    c.cand_node = {nodes[3], nodes[2], nodes[1], nodes[0]};
+    for (int i = 0; i < 8; i++) begin
+      c.cand_valid[i] = valid[i];
+      c.cand_node[i] = nodes[i];
+    end
   endtask
 
   // Phases shape the book: growth, shrinking, churn, and one deep level
@@ -616,11 +618,11 @@ module qrt_engine_tb;
         c.level = 8'(level_row[level]);
         c.qty = pick_qty();
         c.scr = scr;
-        c.cand_valid = 4'(random64());
+        c.cand_valid = 8'(random64());
         c.cand_node[0] = 8'(node);
-        c.cand_node[1] = 8'(random64());
-        c.cand_node[2] = 8'(random64());
-        c.cand_node[3] = 8'(random64());
+        for (int i = 1; i < 8; i++) begin
+          c.cand_node[i] = 8'(random64());
+        end
         expect_event = 1'b1;
         expected_event = '0;
         expected_event.kind = EV_ADD;

@@ -240,17 +240,14 @@ module dispatch_tb;
     return c;
   endfunction
 
-  // Candidates: hits of one engine, at most four in way order
+  // Candidates: hits of one engine, each in the place of its way
   function automatic void candidates(input logic [27:0] low, input logic [2:0] engine, inout cmd_t c);
-    int taken;
-    taken = 0;
     for (int v = 0; v < 8; v++) begin
       logic [31:0] entry;
       entry = model_way(low, v);
-      if (model_hit(low, v) && entry[30:28] == engine && taken < 4) begin
-        c.cand_valid[taken] = 1'b1;
-        c.cand_node[taken] = entry[27:20];
-        taken++;
+      if (model_hit(low, v) && entry[30:28] == engine) begin
+        c.cand_valid[v] = 1'b1;
+        c.cand_node[v] = entry[27:20];
       end
     end
   endfunction
@@ -368,7 +365,7 @@ module dispatch_tb;
         x.command = base_command(m, CMD_ADD);
         x.command.level = 8'(r);
         x.command.incomplete = level[r].marked || model_flag;
-        x.command.cand_valid = 4'b0001;
+        x.command.cand_valid = 8'b0000_0001;
         x.command.cand_node[0] = 8'(n);
         x.command.own_valid = own_hit;
         x.command.slot = own_slot;
@@ -405,14 +402,14 @@ module dispatch_tb;
       x.command.level = 8'(r);
       x.command.incomplete = level[r].marked || model_flag;
       candidates(m.scr[27:0], 3'(e), x.command);
-      if (x.command.cand_valid == 4'b0000) begin
+      if (x.command.cand_valid == 8'd0) begin
         model_counts[3]++;
         return;
       end
       x.valid = 1'b1;
       x.engine = e;
       found = -1;
-      for (int k = 3; k >= 0; k--) begin
+      for (int k = 7; k >= 0; k--) begin
         int n;
         n = x.command.cand_node[k];
         if (x.command.cand_valid[k] && node_live[e][n] && node_scr[e][n][63:28] == m.scr[63:28]) begin
@@ -466,7 +463,7 @@ module dispatch_tb;
         c.engine = e;
         expected_claims.push_back(c);
         found = -1;
-        for (int k = 3; k >= 0; k--) begin
+        for (int k = 7; k >= 0; k--) begin
           int n;
           n = x.command.cand_node[k];
           if (x.command.cand_valid[k] && node_live[e][n] && node_scr[e][n][63:28] == m.scr[63:28]) begin
