@@ -465,7 +465,11 @@ For each kind of message, dispatch does the following:
   hits a pending own slot, the slot's number goes with the command.
 * A reduce, execute or delete looks up its level (a miss counts in
   ``NOT_FOUND``), takes as candidates the map hits whose engine is the level's
-  engine (none counts in ``NOT_FOUND``), and queues the command.
+  engine (none counts in ``NOT_FOUND``), and queues the command. A command
+  has a candidate place for each of the eight map ways, so every hit of the
+  engine goes with it. A walk that ends with no candidate opens the window
+  for the next removal, which can find its bucket empty in the same cycle, so
+  dispatch passes on a count of up to two misses a cycle.
 * A bind to a slot that is not free is answered directly with a rejected
   record, which can therefore overtake records of that slot still in the
   engines. Otherwise, if the ID hits live orders, the hits of the first hit's
@@ -483,9 +487,18 @@ For each kind of message, dispatch does the following:
   bind has taken or lower the count of the newer order's level.
 
 A level-empty notice frees the row only if no queued or running command names
-the level. The row is unlinked from its chain (a walk finds its predecessor)
-and returned to the free bitmap, and ``BOOK_INCOMPLETE`` is set if the row
-carried the mark.
+the level and the row's root still reads zero. The row is unlinked from its
+chain (a walk finds its predecessor) and returned to the free bitmap, and
+``BOOK_INCOMPLETE`` is set if the row carried the mark. Because the engine
+takes its next command while its notice is held, an add at the same level can
+be running when dispatch takes the notice, or can already have finished.
+Dispatch therefore registers the level as in use when it takes the notice, if
+an entry of that engine's queue, the command being pushed or the engine's
+running command (until that command has handed over a notice) names the
+level. It also checks the root in the first row read of the unlink walk. Engine
+writes to the row are done by then, since an engine that is still to write it
+counts as running. A level kept this way is freed by the notice of the next
+removal that empties it.
 
 A freed row can be reused while a count change for its old level still waits
 in the own table. The new-level commit therefore writes every field of the row
@@ -528,16 +541,19 @@ takes at most 10 steps.
 * Add writes the new node (live, S[63:28], quantity, empty subtrees) as the
   right child of the tail, or as the root, rebalances with at most one
   rotation and walks up. Its rank is every order before it.
-* Reduce and execute confirm the candidates in order (live, and S[63:28]
-  equal). If none confirms, the command ends with a not-found pulse. If the
-  amount is below the quantity, the engine writes the new quantity and walks
-  up, lowering the share total of every ancestor that holds the node in its
-  left subtree. Otherwise it removes the order as a delete does.
+* Reduce and execute confirm the candidates in way order (live, and S[63:28]
+  equal), two cycles for each. If none confirms, the command ends with a
+  not-found pulse. If the amount is below the quantity, the engine writes the
+  new quantity and walks up, lowering the share total of every ancestor that
+  holds the node in its left subtree. Otherwise it removes the order as a
+  delete does.
 * Delete confirms, walks for the rank, then removes the node by splicing in
   its successor, updating counts, shares and balance on the way up with up to
   five rotations, and writes live = 0 into the freed node. It then notifies
   dispatch (node free, map clear, and level empty when the tree is empty,
-  after the level write-back).
+  after the level write-back). A reduce, execute or delete that confirms no
+  candidate at a level whose root is zero sends a level-empty notice alone,
+  because dispatch may have kept the row for it.
 * Bind confirms the candidates and walks to the root, whose parent field
   names the level, for the rank. It reports found or missed.
 * Unbind does no SRAM work and is passed on in order.

@@ -22,11 +22,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   input  logic [N_ENGINES-1:0] engine_busy,
   input  qrt_pkg::cmd_op_t [N_ENGINES-1:0] engine_op,
   input  logic [N_ENGINES-1:0][27:0] engine_scr,
-  // The running command at a level-empty notice is the removal that sent it, so only queued
-  // commands are checked against the level and the running level is not needed.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [N_ENGINES-1:0][7:0] engine_level,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [N_ENGINES-1:0] engine_level_valid,
   output logic level_req_valid,
   input  logic level_req_ready,
   output qrt_pkg::level_req_t level_req,
@@ -47,7 +44,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   output logic map_drop,
   output logic node_drop,
   output logic level_drop,
-  output logic not_found,
+  output logic [1:0] not_found,
   output logic [8:0] live_levels,
   output logic [N_ENGINES-1:0][7:0] engine_free
 );
@@ -148,6 +145,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic row_incomplete;
   logic row_next_valid;
   logic [LEVEL_W-1:0] row_next;
+  logic row_empty;
   logic empty_next_valid;
   logic [LEVEL_W-1:0] empty_next;
   logic empty_incomplete;
@@ -237,8 +235,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // Candidates and first hits
   logic [ENGINE_W-1:0] filter_engine;
   logic [7:0] candidate_hits;
-  logic [3:0] cand_valid;
-  logic [3:0][NODE_W-1:0] cand_node;
+  logic [7:0] cand_valid;
+  logic [7:0][NODE_W-1:0] cand_node;
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
   logic own_hit_any;
@@ -454,6 +452,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   assign notice_ready = notice_take ? notice_pick : '0;
   assign own_notice_ready = notice_take && !(|notice_valid);
 
+  // A level is in use while a command for it is queued, being pushed or running. The engine
+  // takes its next command as soon as its notice is held, so the running command can be a
+  // later one at the same level. The removal that sent the notice no longer counts.
   always_comb begin
     for (int e = 0; e < N_ENGINES; e++) begin
       engine_in_use[e] = 1'b0;
@@ -463,6 +464,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
         end
       end
       if (push_fire && push_engine == ENGINE_W'(e) && push_cmd.op != CMD_BIND && push_cmd.op != CMD_UNBIND && push_cmd.level == notice[e].level) begin
+        engine_in_use[e] = 1'b1;
+      end
+      if (engine_level_valid[e] && engine_level[e] == notice[e].level) begin
         engine_in_use[e] = 1'b1;
       end
     end
@@ -532,24 +536,15 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     .insert_node(map_insert_node)
   );
 
-  // Hits of the engine that owns the level, at most four in way order
+  // Hits of the engine that owns the level, each in the candidate place of its way
   assign filter_engine = state == S_WALK_CHECK ? row_engine : dec_engine;
 
   always_comb begin
-    logic [2:0] taken;
     for (int way = 0; way < 8; way++) begin
       candidate_hits[way] = map_hit[way] && map_hit_engine[way] == filter_engine;
+      cand_node[way] = candidate_hits[way] ? map_hit_node[way] : '0;
     end
-    cand_valid = '0;
-    cand_node = '0;
-    taken = 3'd0;
-    for (int way = 0; way < 8; way++) begin
-      if (candidate_hits[way] && !taken[2]) begin
-        cand_valid[taken[1:0]] = 1'b1;
-        cand_node[taken[1:0]] = map_hit_node[way];
-        taken = taken + 3'd1;
-      end
-    end
+    cand_valid = candidate_hits;
   end
 
   // First order hit and first own-slot hit
@@ -628,7 +623,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       push_cmd.cand_node = '0;
     end
     if (w_add) begin
-      push_cmd.cand_valid = 4'b0001;
+      push_cmd.cand_valid = 8'b0000_0001;
       push_cmd.cand_node = '0;
       push_cmd.cand_node[0] = dec_node;
       push_cmd.own_valid = dec_own_valid;
@@ -771,16 +766,16 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       row_incomplete <= level_rsp_row[ROW_INCOMPLETE];
       row_next_valid <= level_rsp_row[ROW_NEXT_VALID];
       row_next <= level_rsp_row[ROW_NEXT +: LEVEL_W];
+      row_empty <= level_rsp_row[ROW_ROOT +: NODE_W] == 8'd0;
     end
   end
 
-  // First step of a notice: the map clear, else the freeing of an empty level
+  // First step of a notice. The level check waits for the registered in-use flag in S_CLEAR,
+  // which keeps the engines' running state off the window's next-state logic.
   always_comb begin
     notice_state = S_IDLE;
-    if (sel_map_clear) begin
+    if (sel_map_clear || sel_level_empty) begin
       notice_state = S_CLEAR;
-    end else if (sel_level_empty && !sel_in_use) begin
-      notice_state = S_WALK_REQ;
     end
   end
 
@@ -854,7 +849,10 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
               end
             end
             WALK_READ_EMPTY: begin
-              if (row_next_valid) begin
+              // An add that finished while the notice waited has refilled the tree, so the row stays
+              if (!row_empty) begin
+                state <= S_IDLE;
+              end else if (row_next_valid) begin
                 state <= S_WALK_REQ;
                 walk_purpose <= WALK_FIND_END;
               end else begin
@@ -1149,7 +1147,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       map_drop <= 1'b0;
       node_drop <= 1'b0;
       level_drop <= 1'b0;
-      not_found <= 1'b0;
+      not_found <= 2'd0;
     end else begin
       if (book_set) begin
         book_incomplete <= 1'b1;
@@ -1159,7 +1157,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       level_drop <= add_decide && !add_level_ok;
       node_drop <= add_decide && add_level_ok && !add_node_ok;
       map_drop <= state == S_SEARCH && map_search_done && !map_search_found && w_add;
-      not_found <= (msg_take && !msg.own && msg.kind != MSG_ADD && !head_read_valid) || (check_lookup && w_removal && (row_match ? !row_has_candidate : !row_next_valid));
+      // A removal that ends its walk with no candidate opens the window for the next one, which
+      // can miss on its bucket in the same cycle, so the two misses are counted apart
+      not_found <= 2'(msg_take && !msg.own && msg.kind != MSG_ADD && !head_read_valid) + 2'(check_lookup && w_removal && (row_match ? !row_has_candidate : !row_next_valid));
     end
   end
 

@@ -31,6 +31,7 @@ module qrt_engine
   output cmd_op_t     running_op,
   output logic [27:0] running_scr,
   output logic [7:0]  running_level,
+  output logic        running_level_valid,
   output logic        not_found
 );
 
@@ -216,26 +217,32 @@ module qrt_engine
 
   assign read_word = node_t'(ram_read_data);
 
-  // Candidate in way order
-  logic [3:0] candidate_bit;
+  // Candidate in way order. S_START addresses the first one straight from the command. Each
+  // later one is picked while its predecessor is read in S_CONFIRM and registered, so the
+  // eight-way pick stays off the address that S_CHECK selects with the confirm compare.
+  logic [7:0] candidate_bit;
   logic candidate_any;
   logic [7:0] candidate_node;
+  logic [7:0] next_candidate_bit;
+  logic next_candidate_any;
+  logic [7:0] next_candidate_node;
 
   always_comb begin
-    candidate_any = command.cand_valid != 4'd0;
-    if (command.cand_valid[0]) begin
-      candidate_bit = 4'b0001;
-      candidate_node = command.cand_node[0];
-    end else if (command.cand_valid[1]) begin
-      candidate_bit = 4'b0010;
-      candidate_node = command.cand_node[1];
-    end else if (command.cand_valid[2]) begin
-      candidate_bit = 4'b0100;
-      candidate_node = command.cand_node[2];
-    end else begin
-      candidate_bit = 4'b1000;
-      candidate_node = command.cand_node[3];
+    candidate_any = command.cand_valid != 8'd0;
+    candidate_bit = 8'd0;
+    candidate_node = 8'd0;
+    for (int way = 7; way >= 0; way--) begin
+      if (command.cand_valid[way]) begin
+        candidate_bit = 8'd1 << way;
+        candidate_node = command.cand_node[way];
+      end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    next_candidate_bit <= candidate_bit;
+    next_candidate_any <= candidate_any;
+    next_candidate_node <= candidate_node;
   end
 
   // Confirmed order, still in cur during the check
@@ -505,6 +512,7 @@ module qrt_engine
   logic write_needed;
   logic event_expected;
   logic event_done;
+  logic notice_needed;
   logic notice_done;
   logic finish_done;
 
@@ -530,9 +538,12 @@ module qrt_engine
     // sends one because it may bind that slot, and a level operation waits for its row first.
     event_expected = is_bind | (command.op == CMD_UNBIND) | ((is_add | found) & ~(level_own_none & ~command.own_valid));
     event_valid = (state == S_FINISH) & event_expected & ~event_taken & (~level_read_op | level_have);
-    notice_valid = (state == S_FINISH) & removal & ~notice_taken & level_have & (~write_needed | write_granted);
+    // A removal that finds nothing at an empty level also reports the level empty, because
+    // dispatch keeps a row while a command for it is queued and would otherwise never free it.
+    notice_needed = removal | (level_read_op & ~is_add & ~found & (level_root == 8'd0));
+    notice_valid = (state == S_FINISH) & notice_needed & ~notice_taken & level_have & (~write_needed | write_granted);
     event_done = ~event_expected | event_taken | (event_valid & event_ready);
-    notice_done = ~removal | notice_taken | (notice_valid & notice_ready);
+    notice_done = ~notice_needed | notice_taken | (notice_valid & notice_ready);
     finish_done = event_done & notice_done & (~level_read_op | level_have) & (~write_needed | write_granted);
   end
 
@@ -691,9 +702,9 @@ module qrt_engine
       end
       S_CHECK: begin
         if (~confirm_match) begin
-          if (candidate_any) begin
+          if (next_candidate_any) begin
             ram_enable = 1'b1;
-            register_address = candidate_node;
+            register_address = next_candidate_node;
           end
         end else if (is_bind) begin
           if (~cur.root) begin
@@ -954,9 +965,9 @@ module qrt_engine
 
         S_CHECK: begin
           if (~confirm_match) begin
-            if (candidate_any) begin
-              x_addr <= candidate_node;
-              command.cand_valid <= command.cand_valid & ~candidate_bit;
+            if (next_candidate_any) begin
+              x_addr <= next_candidate_node;
+              command.cand_valid <= command.cand_valid & ~next_candidate_bit;
               state <= S_CONFIRM;
             end else begin
               not_found_pulse <= ~is_bind;
@@ -1380,8 +1391,8 @@ module qrt_engine
 
   // Notice to dispatch
   always_comb begin
-    notice.node_free = 1'b1;
-    notice.map_clear = 1'b1;
+    notice.node_free = removal;
+    notice.map_clear = removal;
     notice.level_empty = final_root == 8'd0;
     notice.node = x_addr;
     notice.scr_low = command_scr[27:0];
@@ -1399,6 +1410,10 @@ module qrt_engine
   end
   assign running_scr = busy ? command_scr[27:0] : 28'd0;
   assign running_level = busy ? command.level : 8'd0;
+
+  // The running command can still change its level's tree until it hands over its notice
+  assign running_level_valid = busy & level_read_op & ~notice_taken;
+
   assign not_found = not_found_pulse;
 
 endmodule

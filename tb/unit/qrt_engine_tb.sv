@@ -51,6 +51,7 @@ module qrt_engine_tb;
   cmd_op_t running_op;
   logic [27:0] running_scr;
   logic [7:0] running_level;
+  logic running_level_valid;
   logic not_found;
 
   qrt_engine #(
@@ -79,6 +80,7 @@ module qrt_engine_tb;
     .running_op(running_op),
     .running_scr(running_scr),
     .running_level(running_level),
+    .running_level_valid(running_level_valid),
     .not_found(not_found)
   );
 
@@ -463,30 +465,30 @@ module qrt_engine_tb;
   // Candidate list: the true node (if any) among decoys, in random way order
   task automatic fill_candidates(inout cmd_t c, input int true_node);
     int decoys;
-    int slots [4];
-    logic [7:0] nodes [4];
-    logic valid [4];
+    int slots [8];
+    logic [7:0] nodes [8];
+    logic valid [8];
     int decoy;
     int position;
     int j;
     int swap;
-    decoys = random_below(4);
+    decoys = random_below(8);
     if (true_node == 0 && decoys == 0 && random_below(4) != 0) begin
       decoys = 1;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 8; i++) begin
       nodes[i] = 8'(1 + random_below(255));
       valid[i] = 1'b0;
       slots[i] = i;
     end
-    for (int i = 0; i < 4; i++) begin
-      j = random_below(4);
+    for (int i = 0; i < 8; i++) begin
+      j = random_below(8);
       swap = slots[i];
       slots[i] = slots[j];
       slots[j] = swap;
     end
     position = 0;
-    for (int i = 0; i < decoys && position < 4; i++) begin
+    for (int i = 0; i < decoys && position < 8; i++) begin
       do begin
         decoy = 1 + random_below(255);
       end while (decoy == true_node);
@@ -495,14 +497,16 @@ module qrt_engine_tb;
       position++;
     end
     if (true_node != 0) begin
-      if (position == 4) begin
-        position = 3;
+      if (position == 8) begin
+        position = 7;
       end
       valid[slots[position]] = 1'b1;
       nodes[slots[position]] = 8'(true_node);
     end
-    c.cand_valid = {valid[3], valid[2], valid[1], valid[0]};
-    c.cand_node = {nodes[3], nodes[2], nodes[1], nodes[0]};
+    for (int i = 0; i < 8; i++) begin
+      c.cand_valid[i] = valid[i];
+      c.cand_node[i] = nodes[i];
+    end
   endtask
 
   // Phases shape the book: growth, shrinking, churn, and one deep level
@@ -614,11 +618,11 @@ module qrt_engine_tb;
         c.level = 8'(level_row[level]);
         c.qty = pick_qty();
         c.scr = scr;
-        c.cand_valid = 4'(random64());
+        c.cand_valid = 8'(random64());
         c.cand_node[0] = 8'(node);
-        c.cand_node[1] = 8'(random64());
-        c.cand_node[2] = 8'(random64());
-        c.cand_node[3] = 8'(random64());
+        for (int i = 1; i < 8; i++) begin
+          c.cand_node[i] = 8'(random64());
+        end
         expect_event = 1'b1;
         expected_event = '0;
         expected_event.kind = EV_ADD;
@@ -724,6 +728,14 @@ module qrt_engine_tb;
         c.qty = pick_qty();
         fill_candidates(c, 0);
         expect_not_found = 1'b1;
+        // At an empty level the miss reports the level empty, with no node or map work
+        if (size == 0) begin
+          expect_notice = 1'b1;
+          expected_notice = '0;
+          expected_notice.level_empty = 1'b1;
+          expected_notice.scr_low = c.scr[27:0];
+          expected_notice.level = c.level;
+        end
         category = 5;
       end
       5: begin
@@ -812,6 +824,10 @@ module qrt_engine_tb;
       fail($sformatf("%0d events for %s, expected %0d", got_events, op.name(), expect_event));
     end else if (expect_event && got_event[0] != expected_event) begin
       fail($sformatf("%s event differs\n  got      %s\n  expected %s", op.name(), event_text(got_event[0]), event_text(expected_event)));
+    end
+    // The node field means something only with node_free
+    if (expect_notice && !expected_notice.node_free) begin
+      expected_notice.node = got_notice[0].node;
     end
     if (got_notices != (expect_notice ? 1 : 0)) begin
       fail($sformatf("%0d notices for %s, expected %0d", got_notices, op.name(), expect_notice));
