@@ -454,7 +454,10 @@ would wait for ever. The hazard check below also sees the held notice.
 A message also waits while any queued or running reduce, execute or delete,
 or any pending map clear, has the same S[27:0]. This keeps an add followed at
 once by a delete, a bind during an add, and a delete followed by an add of the
-same ID in message order.
+same ID in message order. An add also waits while a queued or running add has
+the same S[27:0]. Two such adds can hit the same pending slot, and the second
+one's claim moves the slot's unbind to its own engine only once the first has
+reached the own table.
 
 For each kind of message, dispatch does the following:
 
@@ -633,6 +636,14 @@ when it was removed. Each own order costs a read and a write of its row, about
 An add whose ID hit a pending slot carries the slot number. If the stored
 S[63:28] matches, the slot becomes bound with the add's rank, the add's
 records include it, and dispatch is asked to clear the pending entry.
+
+When dispatch commits such an add, it claims the slot for the add's engine, so
+that an unbind of the slot follows the add through that engine's queue. The
+add of an alias can make this claim just as the own table binds the slot to
+the add of its ID, or after it has done so. The own table therefore gives the
+slot the engine only if the slot is still pending and the job in progress
+does not change it on the same edge. Every other claim lands after the job's
+change of the same slot on the same edge.
 
 The own count in the level row is raised when a slot becomes bound and lowered
 when it leaves. The own table sends these changes through a four-entry queue

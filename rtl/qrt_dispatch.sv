@@ -259,6 +259,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic sel_in_use;
   logic [N_ENGINES-1:0] engine_in_use;
   logic hazard;
+  logic msg_add;
   logic hazard_ok;
   logic check_lookup;
   logic check_removal_done;
@@ -396,16 +397,21 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // ---------------------------------------------------------------------------------------------
   // Hazard on the waiting message. The result is registered, and the window's own operation is
   // compared as well, so the check still holds on the edge where that operation is enqueued.
+  // An add also waits for a queued or running add of the same S[27:0]. Both may carry the same
+  // pending slot, and the later claim then names the engine of the slot's unbind only once the
+  // earlier add has reached the own table.
+
+  assign msg_add = !msg.own && msg.kind == MSG_ADD;
 
   always_comb begin
     hazard = 1'b0;
     for (int e = 0; e < N_ENGINES; e++) begin
       for (int k = 0; k < 2; k++) begin
-        if (queue_count[e] > 2'(k) && is_removal(queue_entry[e][k].op) && queue_entry[e][k].scr[27:0] == msg.scr[27:0]) begin
+        if (queue_count[e] > 2'(k) && (is_removal(queue_entry[e][k].op) || (msg_add && queue_entry[e][k].op == CMD_ADD)) && queue_entry[e][k].scr[27:0] == msg.scr[27:0]) begin
           hazard = 1'b1;
         end
       end
-      if (engine_busy[e] && is_removal(engine_op[e]) && engine_scr[e] == msg.scr[27:0]) begin
+      if (engine_busy[e] && (is_removal(engine_op[e]) || (msg_add && engine_op[e] == CMD_ADD)) && engine_scr[e] == msg.scr[27:0]) begin
         hazard = 1'b1;
       end
       if (notice_valid[e] && notice[e].map_clear && notice[e].scr_low == msg.scr[27:0]) begin
@@ -647,10 +653,12 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     claim.state = SLOT_PENDING;
     claim.engine_valid = 1'b0;
     claim.engine = dec_engine;
+    claim.add = 1'b0;
     if (commit_fire && dec_claim) begin
       claim_valid = 1'b1;
       claim.slot = dec_own_slot;
       claim.engine_valid = 1'b1;
+      claim.add = 1'b1;
     end else if (state == S_ENQUEUE && room_padded[dec_engine] && w_bind) begin
       claim_valid = 1'b1;
       claim.store_scr = 1'b1;

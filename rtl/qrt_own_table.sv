@@ -654,7 +654,9 @@ module qrt_own_table #(
     end
   end
 
-  // Mirror, behind its own clock gate; a claim on the same slot lands after the job's change
+  // Mirror, behind its own clock gate. A bind or unbind claim on the same slot lands after the
+  // job's change. An add's claim was decided on a pending slot some cycles before, so it is
+  // dropped when the job binds or frees that slot on the same edge or has done so already.
   assign mirror_enable = reset || claim_valid || (out_valid && out_mirror_valid);
 
   qrt_clock_gate u_mirror_gate (
@@ -677,8 +679,11 @@ module qrt_own_table #(
           mirror_engine_valid[i] <= out_mirror_state == SLOT_BOUND;
           mirror_engine[i] <= out_engine;
           mirror_level[i] <= out_level;
+        end else if (claim_valid && claim.add && int'(claim.slot) == i && mirror_state[i] == SLOT_PENDING) begin
+          mirror_engine_valid[i] <= claim.engine_valid;
+          mirror_engine[i] <= claim.engine;
         end
-        if (claim_valid && int'(claim.slot) == i) begin
+        if (claim_valid && !claim.add && int'(claim.slot) == i) begin
           mirror_state[i] <= claim.state;
           mirror_engine_valid[i] <= claim.engine_valid;
           mirror_engine[i] <= claim.engine;

@@ -133,7 +133,8 @@ package qrt_pkg;
   } slot_state_t;
 
   // Slot claim from dispatch, applied by the own table in the next cycle; a bind claim
-  // (PENDING or BINDING from a bind) also carries the ID's S for the own SRAM row
+  // (PENDING or BINDING from a bind) also carries the ID's S for the own SRAM row, and an
+  // add's claim only sets the engine of a slot that is still pending
   typedef struct packed {
     logic store_scr;
     logic [63:0] scr;
@@ -141,6 +142,7 @@ package qrt_pkg;
     logic [1:0] state;
     logic engine_valid;
     logic [ENGINE_W-1:0] engine;
+    logic add;
   } claim_t;
 
   // Own events that dispatch hands straight to the own table

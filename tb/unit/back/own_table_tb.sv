@@ -235,6 +235,21 @@ module own_table_tb;
     claim_valid = 1'b0;
   endtask
 
+  // The claim that dispatch makes when it commits an add that hits a pending slot
+  task automatic send_add_claim(input int slot, input int engine);
+    @(negedge clk);
+    claim = '0;
+    claim.slot = 6'(slot);
+    claim.state = SLOT_PENDING;
+    claim.engine_valid = 1'b1;
+    claim.engine = 3'(engine);
+    claim.add = 1'b1;
+    claim_valid = 1'b1;
+    @(negedge clk);
+    claim_valid = 1'b0;
+    claim.add = 1'b0;
+  endtask
+
   task automatic send_direct(input logic kind, input int slot, input int seq);
     @(negedge clk);
     direct.kind = kind;
@@ -305,6 +320,7 @@ module own_table_tb;
   localparam logic [63:0] S41 = 64'h0F0F_1E1E_2D2D_3C3C;
   localparam logic [63:0] S7 = 64'h7777_0000_1234_5678;
   localparam logic [63:0] S42 = 64'h4242_4242_0ABC_DEF0;
+  localparam logic [63:0] S32 = 64'h3232_5A5A_0C0C_3232;
 
   event_t e;
   int sweep_cycles;
@@ -436,7 +452,7 @@ module own_table_tb;
 
     // Pending bind of slot 30 matched by the add of G 33 (rank 4, 420 ahead)
     send_claim(30, SLOT_PENDING, 1'b0, 0, 1'b1, S30);
-    send_claim(30, SLOT_PENDING, 1'b1, 2, 1'b0, '0);
+    send_add_claim(30, 2);
     e = ev(EV_ADD, 112, 5, 2, 70, 4, 420, 33, 0);
     e.own_valid = 1'b1;
     e.slot = 6'd30;
@@ -452,7 +468,7 @@ module own_table_tb;
 
     // Alias: the add's ID differs from slot 31's S in bit 28, so slot 31 stays pending
     send_claim(31, SLOT_PENDING, 1'b0, 0, 1'b1, S31);
-    send_claim(31, SLOT_PENDING, 1'b1, 2, 1'b0, '0);
+    send_add_claim(31, 2);
     e = ev(EV_ADD, 113, 9, 2, 91, 2, 45, 9, 0);
     e.own_valid = 1'b1;
     e.slot = 6'd31;
@@ -461,6 +477,55 @@ module own_table_tb;
     expect_record(20, STATUS_LIVE, 1, 40, 5, 113);
     settle("pending bind alias");
     check_slot("pending bind alias", 31, SLOT_PENDING, 1'b1, 2);
+
+    // Slot 32 is bound by the add of its ID while an alias add on engine 4 commits. Its claim,
+    // on the edge of the bind or after it, must leave the slot bound.
+    for (int late = 0; late < 2; late++) begin
+      send_claim(32, SLOT_PENDING, 1'b0, 0, 1'b1, S32);
+      send_add_claim(32, 2);
+      e = ev(EV_ADD, 140 + late, 12, 2, 100 + late, 0, 0, 6, 0);
+      e.own_valid = 1'b1;
+      e.slot = 6'd32;
+      e.id_hi = S32[63:28];
+      fork
+        send_event(2, e);
+        begin
+          @(posedge clk);
+          #0.1;
+          while (!(dut.out_valid && dut.out_mirror_valid && dut.out_slot == 6'd32)) begin
+            @(posedge clk);
+            #0.1;
+          end
+          if (late == 1) begin
+            @(posedge clk);
+            #0.1;
+          end
+          claim = '0;
+          claim.slot = 6'd32;
+          claim.state = SLOT_PENDING;
+          claim.engine_valid = 1'b1;
+          claim.engine = 3'd4;
+          claim.add = 1'b1;
+          claim_valid = 1'b1;
+          @(posedge clk);
+          #0.1;
+          claim_valid = 1'b0;
+          claim.add = 1'b0;
+        end
+      join
+      expect_record(32, STATUS_LIVE, 0, 0, 6, 140 + late);
+      expect_level(12, OWN_DELTA_PLUS);
+      expect_notice(S32, 32);
+      settle("alias claim after a bind");
+      check_slot("alias claim after a bind", 32, SLOT_BOUND, 1'b1, 2);
+      e = ev(EV_UNBIND, 142 + late, 0, 2, 0, 0, 0, 0, 0);
+      e.own_valid = 1'b1;
+      e.slot = 6'd32;
+      send_event(2, e);
+      expect_record(32, STATUS_UNBOUND, 0, 0, 0, 142 + late);
+      expect_level(12, OWN_DELTA_MINUS);
+      settle("unbind bound 32");
+    end
 
     // Unbind through the engine of the pending slot 31
     e = ev(EV_UNBIND, 114, 0, 2, 0, 0, 0, 0, 0);

@@ -378,6 +378,7 @@ module dispatch_tb;
           c.state = SLOT_PENDING;
           c.engine_valid = 1'b1;
           c.engine = 3'(e);
+          c.add = 1'b1;
           expected_claims.push_back(c);
           seen_pending_add++;
           if (slot_scr[own_slot][63:28] == m.scr[63:28]) begin
@@ -679,9 +680,14 @@ module dispatch_tb;
         end
         void'(expected_claims.pop_front());
       end
-      slot[seen_claim_data.slot].state = seen_claim_data.state;
-      slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
-      slot[seen_claim_data.slot].engine = seen_claim_data.engine;
+      if (!seen_claim_data.add) begin
+        slot[seen_claim_data.slot].state = seen_claim_data.state;
+        slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
+        slot[seen_claim_data.slot].engine = seen_claim_data.engine;
+      end else if (slot[seen_claim_data.slot].state == SLOT_PENDING) begin
+        slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
+        slot[seen_claim_data.slot].engine = seen_claim_data.engine;
+      end
       if (seen_claim_data.store_scr) begin
         slot_scr[seen_claim_data.slot] = seen_claim_data.scr;
       end
