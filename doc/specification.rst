@@ -465,7 +465,7 @@ For each kind of message, dispatch does the following:
   a node from that engine's free bitmap (255 bits, node 0 never free), inserts
   the map entry, then commits the level row (a new level is linked at its
   chain head), the map writes and the bitmap, and queues the add. If the ID
-  hits a pending own slot, the slot's number goes with the command.
+  hits pending own slots, the set of them goes with the command.
 * A reduce, execute or delete looks up its level (a miss counts in
   ``NOT_FOUND``), takes as candidates the map hits whose engine is the level's
   engine (none counts in ``NOT_FOUND``), and queues the command.
@@ -633,17 +633,22 @@ The touched own order, if any, gets its new quantity, or its final record
 when it was removed. Each own order costs a read and a write of its row, about
 3 cycles, and its record.
 
-An add whose ID hit a pending slot carries the slot number. If the stored
-S[63:28] matches, the slot becomes bound with the add's rank, the add's
-records include it, and dispatch is asked to clear the pending entry.
+An add whose ID hit pending slots carries the set of them, a 64-bit mask.
+Pending binds of aliases share their map ways, so the set can hold several
+slots. The own table reads every slot of the set that is still pending, one
+row a cycle like the bound slots of the level. The slot whose stored S[63:28]
+equals the add's becomes bound with the add's rank, the add's records include
+it, and dispatch is asked to clear its pending entry. The others stay pending
+and get no record. For example, with slot 5 pending on X and slot 6 on Y, an
+alias of X, the add of Y reads both rows and binds slot 6.
 
-When dispatch commits such an add, it claims the slot for the add's engine, so
-that an unbind of the slot follows the add through that engine's queue. The
-add of an alias can make this claim just as the own table binds the slot to
-the add of its ID, or after it has done so. The own table therefore gives the
-slot the engine only if the slot is still pending and the job in progress
-does not change it on the same edge. Every other claim lands after the job's
-change of the same slot on the same edge.
+When dispatch commits such an add, it claims the slots of the set for the
+add's engine, so that an unbind of one of them follows the add through that
+engine's queue. The add of an alias can make this claim just as the own table
+binds a slot to the add of its ID, or after it has done so. The own table
+therefore gives a slot the engine only if the slot is still pending and the
+job in progress does not change it on the same edge. Every other claim lands
+after the job's change of the same slot on the same edge.
 
 The own count in the level row is raised when a slot becomes bound and lowered
 when it leaves. The own table sends these changes through a four-entry queue

@@ -162,8 +162,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic dec_new;
   logic dec_incomplete;
   logic dec_own_valid;
-  logic [SLOT_W-1:0] dec_own_slot;
-  logic dec_claim;
+  logic [63:0] dec_pending_slots;
   logic direct_kind;
 
   // Level structure
@@ -242,7 +241,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
   logic own_hit_any;
-  logic [SLOT_W-1:0] own_hit_slot;
+  logic [63:0] own_hit_slots;
 
   // Handshakes
   logic msg_take;
@@ -558,12 +557,13 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
   end
 
-  // First order hit and first own-slot hit
+  // First order hit and every own-slot hit. The pending entries of aliases share the ID's
+  // ways, so an add can hit several slots, and the own table finds the one whose ID it is.
   always_comb begin
     order_hit_any = 1'b0;
     order_hit_engine = '0;
     own_hit_any = 1'b0;
-    own_hit_slot = '0;
+    own_hit_slots = '0;
     for (int way = 7; way >= 0; way--) begin
       if (map_hit[way] && map_hit_engine[way] != OWN_ENGINE) begin
         order_hit_any = 1'b1;
@@ -571,7 +571,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       end
       if (map_hit[way] && map_hit_engine[way] == OWN_ENGINE) begin
         own_hit_any = 1'b1;
-        own_hit_slot = map_hit_node[way][SLOT_W-1:0];
+        own_hit_slots[map_hit_node[way][SLOT_W-1:0]] = 1'b1;
       end
     end
   end
@@ -616,6 +616,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     push_cmd.cand_node = cand_node;
     push_cmd.own_valid = 1'b0;
     push_cmd.slot = w_slot;
+    push_cmd.pending_slots = '0;
     if (state == S_WALK_CHECK) begin
       push_cmd.level = walk_row;
       push_cmd.incomplete = row_incomplete || book_incomplete;
@@ -638,7 +639,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       push_cmd.cand_node = '0;
       push_cmd.cand_node[0] = dec_node;
       push_cmd.own_valid = dec_own_valid;
-      push_cmd.slot = dec_own_slot;
+      push_cmd.pending_slots = dec_pending_slots;
     end
   end
 
@@ -654,9 +655,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     claim.engine_valid = 1'b0;
     claim.engine = dec_engine;
     claim.add = 1'b0;
-    if (commit_fire && dec_claim) begin
+    claim.add_slots = dec_pending_slots;
+    if (commit_fire && dec_own_valid) begin
       claim_valid = 1'b1;
-      claim.slot = dec_own_slot;
       claim.engine_valid = 1'b1;
       claim.add = 1'b1;
     end else if (state == S_ENQUEUE && room_padded[dec_engine] && w_bind) begin
@@ -1024,8 +1025,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       dec_new <= !add_found;
       dec_incomplete <= (add_found && row_incomplete) || book_incomplete;
       dec_own_valid <= own_hit_any;
-      dec_own_slot <= own_hit_slot;
-      dec_claim <= own_hit_any && slot_state[own_hit_slot].state == SLOT_PENDING;
+      dec_pending_slots <= own_hit_slots;
     end else if (check_lookup && w_removal) begin
       dec_engine <= row_engine;
       dec_level <= walk_row;

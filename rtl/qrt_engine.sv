@@ -97,12 +97,13 @@ module qrt_engine
   // Command and operation flags
   state_t state;
   logic [7:0] sweep_address;
-  // The command's scr, seq and slot fields are read from its payload registers
+  // The command's scr, seq, slot and pending-slot fields are read from its payload registers
   cmd_t command;
   logic command_clk;
   logic [63:0] command_scr;
   logic [SEQ_W-1:0] command_seq;
   logic [SLOT_W-1:0] command_slot;
+  logic [63:0] command_pending_slots;
   logic found;
   logic removal;
   logic grow;
@@ -546,7 +547,7 @@ module qrt_engine
   assign cmd_take = cmd_valid & cmd_ready;
 
   // Command payload
-  // The ID, sequence and slot of the running command are read only by the event and
+  // The ID, sequence and slots of the running command are read only by the event and
   // notice outputs, so placement puts them beside dispatch and the own table, far from
   // the engine. They get a clock gate of their own that opens only when a command is
   // taken, which keeps them out of the engine's clock tree.
@@ -561,6 +562,7 @@ module qrt_engine
     command_scr <= cmd.scr;
     command_seq <= cmd.seq;
     command_slot <= cmd.slot;
+    command_pending_slots <= cmd.pending_slots;
   end
 
   always_comb begin
@@ -1374,6 +1376,7 @@ module qrt_engine
     event_out.own_valid = command.own_valid;
     event_out.slot = command_slot;
     event_out.id_hi = command_scr[63:28];
+    event_out.pending_slots = command_pending_slots;
   end
 
   // Notice to dispatch

@@ -99,6 +99,7 @@ module qrt_own_table #(
   logic job_own_valid;
   logic [SLOT_W-1:0] job_slot;
   logic [ID_HI_W-1:0] job_id_hi;
+  logic [SLOTS-1:0] job_pending_slots;
   logic job_direct;
   logic [1:0] job_direct_state;
   logic finished;
@@ -106,7 +107,7 @@ module qrt_own_table #(
   // Slot set
   logic [SLOTS-1:0] level_hit;
   logic [SLOTS-1:0] job_slot_onehot;
-  logic candidate;
+  logic [SLOTS-1:0] pending_hit;
   logic [SLOTS-1:0] match_set;
   logic [SLOTS-1:0] slot_set;
   logic [7:0] group_any;
@@ -298,6 +299,7 @@ module qrt_own_table #(
       job_own_valid <= 1'b0;
       job_slot <= '0;
       job_id_hi <= '0;
+      job_pending_slots <= '0;
       job_direct <= 1'b0;
       job_direct_state <= '0;
     end else if (take) begin
@@ -317,6 +319,7 @@ module qrt_own_table #(
       job_own_valid <= selected.own_valid;
       job_slot <= selected.slot;
       job_id_hi <= selected.id_hi;
+      job_pending_slots <= selected.pending_slots;
       job_direct <= int'(grant_index) == DIRECT_INDEX;
       job_direct_state <= mirror_state[direct.slot];
     end else if (phase == PHASE_MATCH) begin
@@ -326,21 +329,19 @@ module qrt_own_table #(
     end
   end
 
-  // Slots that the job touches
+  // Slots that the job touches. An add also reads every pending slot that it hit in the map,
+  // one row a cycle like the others, and binds the one whose S[63:28] is its own.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       level_hit[s] = mirror_state[s] == SLOT_BOUND && mirror_level[s] == job_level
                      && mirror_engine[s] == job_engine;
+      pending_hit[s] = job_pending_slots[s] && mirror_state[s] == SLOT_PENDING;
     end
     job_slot_onehot = '0;
     job_slot_onehot[job_slot] = 1'b1;
-    candidate = job_own_valid && mirror_state[job_slot] == SLOT_PENDING;
     case (job_kind)
       EV_ADD: begin
-        match_set = level_hit;
-        if (candidate) begin
-          match_set = level_hit | job_slot_onehot;
-        end
+        match_set = level_hit | pending_hit;
       end
       EV_REMOVE, EV_REDUCE: begin
         match_set = level_hit;
@@ -655,8 +656,8 @@ module qrt_own_table #(
   end
 
   // Mirror, behind its own clock gate. A bind or unbind claim on the same slot lands after the
-  // job's change. An add's claim was decided on a pending slot some cycles before, so it is
-  // dropped when the job binds or frees that slot on the same edge or has done so already.
+  // job's change. An add's claim was decided on pending slots some cycles before, so it is
+  // dropped for a slot that the job binds or frees on the same edge or has done so already.
   assign mirror_enable = reset || claim_valid || (out_valid && out_mirror_valid);
 
   qrt_clock_gate u_mirror_gate (
@@ -679,7 +680,7 @@ module qrt_own_table #(
           mirror_engine_valid[i] <= out_mirror_state == SLOT_BOUND;
           mirror_engine[i] <= out_engine;
           mirror_level[i] <= out_level;
-        end else if (claim_valid && claim.add && int'(claim.slot) == i && mirror_state[i] == SLOT_PENDING) begin
+        end else if (claim_valid && claim.add && claim.add_slots[i] && mirror_state[i] == SLOT_PENDING) begin
           mirror_engine_valid[i] <= claim.engine_valid;
           mirror_engine[i] <= claim.engine;
         end

@@ -72,6 +72,7 @@ package qrt_pkg;
     logic [3:0][NODE_W-1:0] cand_node;
     logic own_valid;
     logic [SLOT_W-1:0] slot;
+    logic [63:0] pending_slots;
   } cmd_t;
 
   // Engine events to the own table
@@ -99,6 +100,7 @@ package qrt_pkg;
     logic own_valid;
     logic [SLOT_W-1:0] slot;
     logic [ID_HI_W-1:0] id_hi;
+    logic [63:0] pending_slots;
   } event_t;
 
   // Engine notices to dispatch
@@ -134,7 +136,7 @@ package qrt_pkg;
 
   // Slot claim from dispatch, applied by the own table in the next cycle; a bind claim
   // (PENDING or BINDING from a bind) also carries the ID's S for the own SRAM row, and an
-  // add's claim only sets the engine of a slot that is still pending
+  // add's claim only sets the engine of each slot in add_slots that is still pending
   typedef struct packed {
     logic store_scr;
     logic [63:0] scr;
@@ -143,6 +145,7 @@ package qrt_pkg;
     logic engine_valid;
     logic [ENGINE_W-1:0] engine;
     logic add;
+    logic [63:0] add_slots;
   } claim_t;
 
   // Own events that dispatch hands straight to the own table

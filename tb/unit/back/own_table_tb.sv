@@ -235,15 +235,15 @@ module own_table_tb;
     claim_valid = 1'b0;
   endtask
 
-  // The claim that dispatch makes when it commits an add that hits a pending slot
-  task automatic send_add_claim(input int slot, input int engine);
+  // The claim that dispatch makes when it commits an add that hits pending slots
+  task automatic send_add_claim(input logic [63:0] slots, input int engine);
     @(negedge clk);
     claim = '0;
-    claim.slot = 6'(slot);
     claim.state = SLOT_PENDING;
     claim.engine_valid = 1'b1;
     claim.engine = 3'(engine);
     claim.add = 1'b1;
+    claim.add_slots = slots;
     claim_valid = 1'b1;
     @(negedge clk);
     claim_valid = 1'b0;
@@ -321,6 +321,7 @@ module own_table_tb;
   localparam logic [63:0] S7 = 64'h7777_0000_1234_5678;
   localparam logic [63:0] S42 = 64'h4242_4242_0ABC_DEF0;
   localparam logic [63:0] S32 = 64'h3232_5A5A_0C0C_3232;
+  localparam logic [63:0] S33 = 64'h3333_1111_0D0D_3333;
 
   event_t e;
   int sweep_cycles;
@@ -452,10 +453,10 @@ module own_table_tb;
 
     // Pending bind of slot 30 matched by the add of G 33 (rank 4, 420 ahead)
     send_claim(30, SLOT_PENDING, 1'b0, 0, 1'b1, S30);
-    send_add_claim(30, 2);
+    send_add_claim(64'd1 << 30, 2);
     e = ev(EV_ADD, 112, 5, 2, 70, 4, 420, 33, 0);
     e.own_valid = 1'b1;
-    e.slot = 6'd30;
+    e.pending_slots[30] = 1'b1;
     e.id_hi = S30[63:28];
     send_event(2, e);
     expect_record(3, STATUS_LIVE, 1, 150, 120, 112);
@@ -468,10 +469,10 @@ module own_table_tb;
 
     // Alias: the add's ID differs from slot 31's S in bit 28, so slot 31 stays pending
     send_claim(31, SLOT_PENDING, 1'b0, 0, 1'b1, S31);
-    send_add_claim(31, 2);
+    send_add_claim(64'd1 << 31, 2);
     e = ev(EV_ADD, 113, 9, 2, 91, 2, 45, 9, 0);
     e.own_valid = 1'b1;
-    e.slot = 6'd31;
+    e.pending_slots[31] = 1'b1;
     e.id_hi = S31[63:28] ^ 36'd1;
     send_event(2, e);
     expect_record(20, STATUS_LIVE, 1, 40, 5, 113);
@@ -482,10 +483,10 @@ module own_table_tb;
     // on the edge of the bind or after it, must leave the slot bound.
     for (int late = 0; late < 2; late++) begin
       send_claim(32, SLOT_PENDING, 1'b0, 0, 1'b1, S32);
-      send_add_claim(32, 2);
+      send_add_claim(64'd1 << 32, 2);
       e = ev(EV_ADD, 140 + late, 12, 2, 100 + late, 0, 0, 6, 0);
       e.own_valid = 1'b1;
-      e.slot = 6'd32;
+      e.pending_slots[32] = 1'b1;
       e.id_hi = S32[63:28];
       fork
         send_event(2, e);
@@ -501,11 +502,11 @@ module own_table_tb;
             #0.1;
           end
           claim = '0;
-          claim.slot = 6'd32;
           claim.state = SLOT_PENDING;
           claim.engine_valid = 1'b1;
           claim.engine = 3'd4;
           claim.add = 1'b1;
+          claim.add_slots[32] = 1'b1;
           claim_valid = 1'b1;
           @(posedge clk);
           #0.1;
@@ -526,6 +527,40 @@ module own_table_tb;
       expect_level(12, OWN_DELTA_MINUS);
       settle("unbind bound 32");
     end
+
+    // Slots 33, 34 and 35 pend on three aliases. The add of the second tries all three and
+    // binds 34 alone, and the claim gives the other two its engine.
+    send_claim(33, SLOT_PENDING, 1'b0, 0, 1'b1, S33);
+    send_claim(34, SLOT_PENDING, 1'b0, 0, 1'b1, S33 ^ (64'd1 << 28));
+    send_claim(35, SLOT_PENDING, 1'b0, 0, 1'b1, S33 ^ (64'd2 << 28));
+    send_add_claim((64'd7 << 33) | (64'd1 << 40), 3);
+    e = ev(EV_ADD, 150, 14, 3, 120, 0, 0, 8, 0);
+    e.own_valid = 1'b1;
+    e.pending_slots[33] = 1'b1;
+    e.pending_slots[34] = 1'b1;
+    e.pending_slots[35] = 1'b1;
+    e.pending_slots[40] = 1'b1;
+    e.id_hi = S33[63:28] ^ 36'd1;
+    send_event(3, e);
+    expect_record(34, STATUS_LIVE, 0, 0, 8, 150);
+    expect_level(14, OWN_DELTA_PLUS);
+    expect_notice(S33 ^ (64'd1 << 28), 34);
+    settle("pending aliases");
+    check_slot("pending aliases", 33, SLOT_PENDING, 1'b1, 3);
+    check_slot("pending aliases", 34, SLOT_BOUND, 1'b1, 3);
+    check_slot("pending aliases", 35, SLOT_PENDING, 1'b1, 3);
+    check_slot("pending aliases", 40, SLOT_FREE, 1'b0, 0);
+    for (int k = 0; k < 3; k++) begin
+      e = ev(EV_UNBIND, 151 + k, 0, 3, 0, 0, 0, 0, 0);
+      e.own_valid = 1'b1;
+      e.slot = 6'(33 + k);
+      send_event(3, e);
+      expect_record(33 + k, STATUS_UNBOUND, 0, 0, 0, 151 + k);
+    end
+    expect_notice(S33, 33);
+    expect_level(14, OWN_DELTA_MINUS);
+    expect_notice(S33 ^ (64'd2 << 28), 35);
+    settle("unbind pending aliases");
 
     // Unbind through the engine of the pending slot 31
     e = ev(EV_UNBIND, 114, 0, 2, 0, 0, 0, 0, 0);

@@ -177,6 +177,7 @@ module dispatch_tb;
   int seen_new_level = 0;
   int seen_level_free = 0;
   int seen_pending_add = 0;
+  int seen_pending_aliases = 0;
   int seen_bind_found = 0;
   int seen_pending_bind = 0;
   int seen_reject = 0;
@@ -321,15 +322,15 @@ module dispatch_tb;
         int n;
         logic moved;
         logic own_hit;
-        logic [5:0] own_slot;
+        logic [63:0] own_slots;
         own_hit = 1'b0;
-        own_slot = '0;
+        own_slots = '0;
         for (int v = 7; v >= 0; v--) begin
           logic [31:0] entry;
           entry = model_way(m.scr[27:0], v);
           if (model_hit(m.scr[27:0], v) && entry[30:28] == OWN_ENGINE) begin
             own_hit = 1'b1;
-            own_slot = entry[25:20];
+            own_slots[entry[25:20]] = 1'b1;
           end
         end
         n = lowest_free_node(e);
@@ -369,26 +370,34 @@ module dispatch_tb;
         x.command.cand_valid = 4'b0001;
         x.command.cand_node[0] = 8'(n);
         x.command.own_valid = own_hit;
-        x.command.slot = own_slot;
-        if (own_hit && slot[own_slot].state == SLOT_PENDING) begin
+        x.command.pending_slots = own_slots;
+        if (own_hit) begin
           claim_t c;
           c = '0;
           c.scr = m.scr;
-          c.slot = own_slot;
+          c.slot = m.slot;
           c.state = SLOT_PENDING;
           c.engine_valid = 1'b1;
           c.engine = 3'(e);
           c.add = 1'b1;
+          c.add_slots = own_slots;
           expected_claims.push_back(c);
-          seen_pending_add++;
-          if (slot_scr[own_slot][63:28] == m.scr[63:28]) begin
-            x.slot_index = own_slot;
-            x.slot_next = SLOT_BOUND;
-            x.slot_bind_node = 1'b1;
-            x.slot_node = 8'(n);
-            x.own_clear = 1'b1;
-            x.own_clear_low = m.scr[27:0];
-            model_clear(m.scr[27:0], OWN_ENGINE, {2'b00, own_slot});
+        end
+        for (int s = 0; s < 64; s++) begin
+          if (own_slots[s] && slot[s].state == SLOT_PENDING) begin
+            seen_pending_add++;
+            if ($countones(own_slots) > 1) begin
+              seen_pending_aliases++;
+            end
+            if (slot_scr[s][63:28] == m.scr[63:28]) begin
+              x.slot_index = s;
+              x.slot_next = SLOT_BOUND;
+              x.slot_bind_node = 1'b1;
+              x.slot_node = 8'(n);
+              x.own_clear = 1'b1;
+              x.own_clear_low = m.scr[27:0];
+              model_clear(m.scr[27:0], OWN_ENGINE, 8'(s));
+            end
           end
         end
       end
@@ -598,11 +607,16 @@ module dispatch_tb;
     end
   endtask
 
-  // S matters only when it is stored, and the engine only when it is valid
+  // S matters only when it is stored, the engine only when it is valid, and the slot set only
+  // in an add's claim
   function automatic logic same_claim(input claim_t a, input claim_t b);
     if (!b.store_scr) begin
       a.scr = '0;
       b.scr = '0;
+    end
+    if (!b.add) begin
+      a.add_slots = '0;
+      b.add_slots = '0;
     end
     if (!b.engine_valid) begin
       a.engine = '0;
@@ -612,7 +626,7 @@ module dispatch_tb;
   endfunction
 
   function automatic string show(input cmd_t c);
-    return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h own %b slot %0d", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.own_valid, c.slot);
+    return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h own %b slot %0d pending %h", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.own_valid, c.slot, c.pending_slots);
   endfunction
 
   // Handshakes are captured at the rising edge and answered at the falling edge, so the stubs
@@ -684,9 +698,12 @@ module dispatch_tb;
         slot[seen_claim_data.slot].state = seen_claim_data.state;
         slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
         slot[seen_claim_data.slot].engine = seen_claim_data.engine;
-      end else if (slot[seen_claim_data.slot].state == SLOT_PENDING) begin
-        slot[seen_claim_data.slot].engine_valid = seen_claim_data.engine_valid;
-        slot[seen_claim_data.slot].engine = seen_claim_data.engine;
+      end
+      for (int s = 0; s < 64; s++) begin
+        if (seen_claim_data.add && seen_claim_data.add_slots[s] && slot[s].state == SLOT_PENDING) begin
+          slot[s].engine_valid = seen_claim_data.engine_valid;
+          slot[s].engine = seen_claim_data.engine;
+        end
       end
       if (seen_claim_data.store_scr) begin
         slot_scr[seen_claim_data.slot] = seen_claim_data.scr;
@@ -1275,8 +1292,8 @@ module dispatch_tb;
 
     $display("dispatch_tb: drops map %0d node %0d level %0d, not found %0d", model_counts[0], model_counts[1], model_counts[2], model_counts[3]);
     $display("dispatch_tb: %0d new levels, %0d freed (%0d marked), %0d map moves", seen_new_level, seen_level_free, seen_marked_free, seen_moves);
-    $display("dispatch_tb: binds %0d found, %0d pending, %0d by add, %0d rejected; unbinds %0d queued, %0d direct", seen_bind_found, seen_pending_bind, seen_pending_add, seen_reject, seen_unbind_cmd, seen_unbind_direct);
-    if (model_counts[0] == 0 || model_counts[1] == 0 || model_counts[2] == 0 || model_counts[3] == 0 || seen_marked_free == 0 || seen_moves == 0 || seen_pending_add == 0 || seen_bind_found == 0 || seen_unbind_cmd == 0 || seen_unbind_direct == 0 || seen_reject == 0) begin
+    $display("dispatch_tb: binds %0d found, %0d pending, %0d by add (%0d among aliases), %0d rejected; unbinds %0d queued, %0d direct", seen_bind_found, seen_pending_bind, seen_pending_add, seen_pending_aliases, seen_reject, seen_unbind_cmd, seen_unbind_direct);
+    if (model_counts[0] == 0 || model_counts[1] == 0 || model_counts[2] == 0 || model_counts[3] == 0 || seen_marked_free == 0 || seen_moves == 0 || seen_pending_add == 0 || seen_pending_aliases == 0 || seen_bind_found == 0 || seen_unbind_cmd == 0 || seen_unbind_direct == 0 || seen_reject == 0) begin
       $display("ERROR weak coverage");
       errors++;
     end
