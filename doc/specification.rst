@@ -455,9 +455,9 @@ A message also waits while any queued or running reduce, execute or delete,
 or any pending map clear, has the same S[27:0]. This keeps an add followed at
 once by a delete, a bind during an add, and a delete followed by an add of the
 same ID in message order. An add also waits while a queued or running add has
-the same S[27:0]. Two such adds can hit the same pending slot, and the second
-one's claim moves the slot's unbind to its own engine only once the first has
-reached the own table.
+the same S[27:0]. Two such adds can hit the same pending slot, and an unbind of
+that slot then goes through the engine of the later one. The wait keeps the
+unbind behind the earlier add, which may be the one that binds the slot.
 
 For each kind of message, dispatch does the following:
 
