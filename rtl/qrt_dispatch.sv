@@ -160,8 +160,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic dec_new;
   logic dec_incomplete;
   logic dec_own_valid;
-  logic [SLOT_W-1:0] dec_own_slot;
-  logic dec_claim;
+  logic [63:0] dec_pending_slots;
   logic direct_kind;
 
   // Level structure
@@ -240,7 +239,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
   logic own_hit_any;
-  logic [SLOT_W-1:0] own_hit_slot;
+  logic [63:0] own_hit_slots;
 
   // Handshakes
   logic msg_take;
@@ -257,6 +256,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic sel_in_use;
   logic [N_ENGINES-1:0] engine_in_use;
   logic hazard;
+  logic msg_add;
   logic hazard_ok;
   logic check_lookup;
   logic check_removal_done;
@@ -394,16 +394,21 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // ---------------------------------------------------------------------------------------------
   // Hazard on the waiting message. The result is registered, and the window's own operation is
   // compared as well, so the check still holds on the edge where that operation is enqueued.
+  // An add also waits for a queued or running add of the same S[27:0]. Both may carry the same
+  // pending slot, and the later claim then names the engine of the slot's unbind only once the
+  // earlier add has reached the own table.
+
+  assign msg_add = !msg.own && msg.kind == MSG_ADD;
 
   always_comb begin
     hazard = 1'b0;
     for (int e = 0; e < N_ENGINES; e++) begin
       for (int k = 0; k < 2; k++) begin
-        if (queue_count[e] > 2'(k) && is_removal(queue_entry[e][k].op) && queue_entry[e][k].scr[27:0] == msg.scr[27:0]) begin
+        if (queue_count[e] > 2'(k) && (is_removal(queue_entry[e][k].op) || (msg_add && queue_entry[e][k].op == CMD_ADD)) && queue_entry[e][k].scr[27:0] == msg.scr[27:0]) begin
           hazard = 1'b1;
         end
       end
-      if (engine_busy[e] && is_removal(engine_op[e]) && engine_scr[e] == msg.scr[27:0]) begin
+      if (engine_busy[e] && (is_removal(engine_op[e]) || (msg_add && engine_op[e] == CMD_ADD)) && engine_scr[e] == msg.scr[27:0]) begin
         hazard = 1'b1;
       end
       if (notice_valid[e] && notice[e].map_clear && notice[e].scr_low == msg.scr[27:0]) begin
@@ -547,12 +552,13 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     cand_valid = candidate_hits;
   end
 
-  // First order hit and first own-slot hit
+  // First order hit and every own-slot hit. The pending entries of aliases share the ID's
+  // ways, so an add can hit several slots, and the own table finds the one whose ID it is.
   always_comb begin
     order_hit_any = 1'b0;
     order_hit_engine = '0;
     own_hit_any = 1'b0;
-    own_hit_slot = '0;
+    own_hit_slots = '0;
     for (int way = 7; way >= 0; way--) begin
       if (map_hit[way] && map_hit_engine[way] != OWN_ENGINE) begin
         order_hit_any = 1'b1;
@@ -560,7 +566,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       end
       if (map_hit[way] && map_hit_engine[way] == OWN_ENGINE) begin
         own_hit_any = 1'b1;
-        own_hit_slot = map_hit_node[way][SLOT_W-1:0];
+        own_hit_slots[map_hit_node[way][SLOT_W-1:0]] = 1'b1;
       end
     end
   end
@@ -605,6 +611,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     push_cmd.cand_node = cand_node;
     push_cmd.own_valid = 1'b0;
     push_cmd.slot = w_slot;
+    push_cmd.pending_slots = '0;
     if (state == S_WALK_CHECK) begin
       push_cmd.level = walk_row;
       push_cmd.incomplete = row_incomplete || book_incomplete;
@@ -627,7 +634,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       push_cmd.cand_node = '0;
       push_cmd.cand_node[0] = dec_node;
       push_cmd.own_valid = dec_own_valid;
-      push_cmd.slot = dec_own_slot;
+      push_cmd.pending_slots = dec_pending_slots;
     end
   end
 
@@ -642,10 +649,12 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     claim.state = SLOT_PENDING;
     claim.engine_valid = 1'b0;
     claim.engine = dec_engine;
-    if (commit_fire && dec_claim) begin
+    claim.add = 1'b0;
+    claim.add_slots = dec_pending_slots;
+    if (commit_fire && dec_own_valid) begin
       claim_valid = 1'b1;
-      claim.slot = dec_own_slot;
       claim.engine_valid = 1'b1;
+      claim.add = 1'b1;
     end else if (state == S_ENQUEUE && room_padded[dec_engine] && w_bind) begin
       claim_valid = 1'b1;
       claim.store_scr = 1'b1;
@@ -1014,8 +1023,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       dec_new <= !add_found;
       dec_incomplete <= (add_found && row_incomplete) || book_incomplete;
       dec_own_valid <= own_hit_any;
-      dec_own_slot <= own_hit_slot;
-      dec_claim <= own_hit_any && slot_state[own_hit_slot].state == SLOT_PENDING;
+      dec_pending_slots <= own_hit_slots;
     end else if (check_lookup && w_removal) begin
       dec_engine <= row_engine;
       dec_level <= walk_row;
