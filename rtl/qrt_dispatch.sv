@@ -611,7 +611,6 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     push_cmd.cand_node = cand_node;
     push_cmd.own_valid = 1'b0;
     push_cmd.slot = w_slot;
-    push_cmd.pending_slots = '0;
     if (state == S_WALK_CHECK) begin
       push_cmd.level = walk_row;
       push_cmd.incomplete = row_incomplete || book_incomplete;
@@ -634,7 +633,6 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       push_cmd.cand_node = '0;
       push_cmd.cand_node[0] = dec_node;
       push_cmd.own_valid = dec_own_valid;
-      push_cmd.pending_slots = dec_pending_slots;
     end
   end
 

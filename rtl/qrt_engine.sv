@@ -98,13 +98,12 @@ module qrt_engine
   // Command and operation flags
   state_t state;
   logic [7:0] sweep_address;
-  // The command's scr, seq, slot and pending-slot fields are read from its payload registers
+  // The command's scr, seq and slot fields are read from its payload registers
   cmd_t command;
   logic command_clk;
   logic [63:0] command_scr;
   logic [SEQ_W-1:0] command_seq;
   logic [SLOT_W-1:0] command_slot;
-  logic [63:0] command_pending_slots;
   logic found;
   logic removal;
   logic grow;
@@ -575,7 +574,6 @@ module qrt_engine
     command_scr <= cmd.scr;
     command_seq <= cmd.seq;
     command_slot <= cmd.slot;
-    command_pending_slots <= cmd.pending_slots;
   end
 
   always_comb begin
@@ -1389,7 +1387,7 @@ module qrt_engine
     event_out.own_valid = command.own_valid;
     event_out.slot = command_slot;
     event_out.id_hi = command_scr[63:28];
-    event_out.pending_slots = command_pending_slots;
+    event_out.id_lo = command_scr[27:0];
   end
 
   // Notice to dispatch

@@ -99,7 +99,7 @@ module qrt_own_table #(
   logic job_own_valid;
   logic [SLOT_W-1:0] job_slot;
   logic [ID_HI_W-1:0] job_id_hi;
-  logic [SLOTS-1:0] job_pending_slots;
+  logic [27:0] job_id_lo;
   logic job_direct;
   logic [1:0] job_direct_state;
   logic finished;
@@ -299,7 +299,7 @@ module qrt_own_table #(
       job_own_valid <= 1'b0;
       job_slot <= '0;
       job_id_hi <= '0;
-      job_pending_slots <= '0;
+      job_id_lo <= '0;
       job_direct <= 1'b0;
       job_direct_state <= '0;
     end else if (take) begin
@@ -319,7 +319,7 @@ module qrt_own_table #(
       job_own_valid <= selected.own_valid;
       job_slot <= selected.slot;
       job_id_hi <= selected.id_hi;
-      job_pending_slots <= selected.pending_slots;
+      job_id_lo <= selected.id_lo;
       job_direct <= int'(grant_index) == DIRECT_INDEX;
       job_direct_state <= mirror_state[direct.slot];
     end else if (phase == PHASE_MATCH) begin
@@ -329,13 +329,15 @@ module qrt_own_table #(
     end
   end
 
-  // Slots that the job touches. An add also reads every pending slot that it hit in the map,
-  // one row a cycle like the others, and binds the one whose S[63:28] is its own.
+  // Slots that the job touches. An add that hit an own entry in the map also reads every
+  // pending slot that an add has claimed, one row a cycle like the others, and binds the one
+  // whose whole S is its own. Carrying the add's hits through the engine would cost a 64-bit
+  // field in every command register.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       level_hit[s] = mirror_state[s] == SLOT_BOUND && mirror_level[s] == job_level
                      && mirror_engine[s] == job_engine;
-      pending_hit[s] = job_pending_slots[s] && mirror_state[s] == SLOT_PENDING;
+      pending_hit[s] = job_own_valid && mirror_state[s] == SLOT_PENDING && mirror_engine_valid[s];
     end
     job_slot_onehot = '0;
     job_slot_onehot[job_slot] = 1'b1;
@@ -499,7 +501,7 @@ module qrt_own_table #(
         capture_qty <= sram_read_data[FIELD_QTY +: QTY_W];
         capture_touched <= sram_read_data[FIELD_NODE +: NODE_W] == job_node;
         capture_behind <= sram_read_data[FIELD_ORDERS +: COUNT_W] > job_orders;
-        capture_scr_match <= sram_read_data[FIELD_SCR + 28 +: ID_HI_W] == job_id_hi;
+        capture_scr_match <= sram_read_data[FIELD_SCR +: 64] == {job_id_hi, job_id_lo};
       end
     end
   end

@@ -72,7 +72,6 @@ package qrt_pkg;
     logic [7:0][NODE_W-1:0] cand_node;
     logic own_valid;
     logic [SLOT_W-1:0] slot;
-    logic [63:0] pending_slots;
   } cmd_t;
 
   // Engine events to the own table
@@ -100,7 +99,7 @@ package qrt_pkg;
     logic own_valid;
     logic [SLOT_W-1:0] slot;
     logic [ID_HI_W-1:0] id_hi;
-    logic [63:0] pending_slots;
+    logic [27:0] id_lo;
   } event_t;
 
   // Engine notices to dispatch

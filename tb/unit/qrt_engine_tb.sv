@@ -101,9 +101,9 @@ module qrt_engine_tb;
   function automatic string event_text(event_t e);
     ev_kind_t kind;
     kind = e.kind;
-    return $sformatf("%s filled %0d seq %0d level %0d engine %0d node %0d ahead %0d/%0d qty %0d delta %0d incomplete %0d own %0d slot %0d id %h pending %h",
+    return $sformatf("%s filled %0d seq %0d level %0d engine %0d node %0d ahead %0d/%0d qty %0d delta %0d incomplete %0d own %0d slot %0d id %h %h",
                      kind.name(), e.filled, e.seq, e.level, e.engine, e.node, e.orders_ahead, e.shares_ahead, e.qty, e.delta,
-                     e.incomplete, e.own_valid, e.slot, e.id_hi, e.pending_slots);
+                     e.incomplete, e.own_valid, e.slot, e.id_hi, e.id_lo);
   endfunction
 
   function automatic string notice_text(notice_t n);
@@ -584,7 +584,6 @@ module qrt_engine_tb;
     c.incomplete = random_below(8) == 0;
     c.own_valid = random_below(2) == 0;
     c.slot = 6'(random_below(64));
-    c.pending_slots = random64();
     expect_event = 1'b0;
     expect_notice = 1'b0;
     expect_not_found = 1'b0;
@@ -782,7 +781,7 @@ module qrt_engine_tb;
       expected_event.own_valid = c.own_valid;
       expected_event.slot = c.slot;
       expected_event.id_hi = c.scr[63:28];
-      expected_event.pending_slots = c.pending_slots;
+      expected_event.id_lo = c.scr[27:0];
     end
     worst_size[category] = (size > worst_size[category]) ? size : worst_size[category];
   endtask

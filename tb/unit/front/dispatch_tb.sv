@@ -369,7 +369,6 @@ module dispatch_tb;
         x.command.cand_valid = 8'b0000_0001;
         x.command.cand_node[0] = 8'(n);
         x.command.own_valid = own_hit;
-        x.command.pending_slots = own_slots;
         if (own_hit) begin
           claim_t c;
           c = '0;
@@ -628,7 +627,7 @@ module dispatch_tb;
   endfunction
 
   function automatic string show(input cmd_t c);
-    return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h own %b slot %0d pending %h", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.own_valid, c.slot, c.pending_slots);
+    return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h own %b slot %0d", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.own_valid, c.slot);
   endfunction
 
   // Handshakes are captured at the rising edge and answered at the falling edge, so the stubs
@@ -1058,6 +1057,7 @@ module dispatch_tb;
     order_t y;
     int e;
     int s;
+    int alias_slot [2];
     x.key = group_key(9, 0, 1'b0);
     y.key = x.key;
     x.scr = {$urandom, $urandom};
@@ -1112,6 +1112,26 @@ module dispatch_tb;
     settle();
     if (slot[s].state != SLOT_BOUND) begin
       $display("ERROR bind during an add left slot %0d in state %0d", s, slot[s].state);
+      errors++;
+    end
+
+    // Pending binds of two aliases, then the add of the second: its claim names both slots
+    x.scr = {$urandom, $urandom};
+    y.scr = x.scr;
+    y.scr[63:28] = ~x.scr[63:28];
+    for (int k = 0; k < 2; k++) begin
+      s++;
+      while (slot[s].state != SLOT_FREE) begin
+        s++;
+      end
+      send(make_own(OWN_BIND, s, k == 0 ? x.scr : y.scr));
+      settle();
+      alias_slot[k] = s;
+    end
+    send(make_feed(MSG_ADD, y.scr, y.key[32], y.key[31:0], 3));
+    settle();
+    if (slot[alias_slot[1]].state != SLOT_BOUND || slot[alias_slot[0]].state != SLOT_PENDING) begin
+      $display("ERROR add among pending aliases left slots %0d and %0d in states %0d and %0d", alias_slot[0], alias_slot[1], slot[alias_slot[0]].state, slot[alias_slot[1]].state);
       errors++;
     end
   endtask
