@@ -465,14 +465,19 @@ For each kind of message, dispatch does the following:
   a node from that engine's free bitmap (255 bits, node 0 never free), inserts
   the map entry, then commits the level row (a new level is linked at its
   chain head), the map writes and the bitmap, and queues the add. If the ID
-  hits pending own slots, the set of them goes with the command.
+  hits pending own slots, the add's claim gives each of them the add's
+  engine, and the command is marked so that its event reaches the own table.
 * A reduce, execute or delete looks up its level (a miss counts in
   ``NOT_FOUND``), takes as candidates the map hits whose engine is the level's
   engine (none counts in ``NOT_FOUND``), and queues the command. A command
-  has a candidate place for each of the eight map ways, so every hit of the
-  engine goes with it. A walk that ends with no candidate opens the window
-  for the next removal, which can find its bucket empty in the same cycle, so
-  dispatch passes on a count of up to two misses a cycle.
+  holds four candidates in way order. A removal or bind with more (up to
+  eight, one a way) lends the rest through one overflow register in
+  dispatch, which the engine reads once it has tried the first four and then
+  releases. Only one such command is in flight, so the next one waits for
+  the release. A walk that
+  ends with no candidate opens the window for the next removal, which can
+  find its bucket empty in the same cycle, so dispatch passes on a count of up
+  to two misses a cycle.
 * A bind to a slot that is not free is answered directly with a rejected
   record, which can therefore overtake records of that slot still in the
   engines. Otherwise, if the ID hits live orders, the hits of the first hit's
@@ -544,12 +549,11 @@ takes at most 10 steps.
 * Add writes the new node (live, S[63:28], quantity, empty subtrees) as the
   right child of the tail, or as the root, rebalances with at most one
   rotation and walks up. Its rank is every order before it.
-* Reduce and execute confirm the candidates in way order (live, and S[63:28]
-  equal), two cycles for each. If none confirms, the command ends with a
-  not-found pulse. If the amount is below the quantity, the engine writes the
-  new quantity and walks up, lowering the share total of every ancestor that
-  holds the node in its left subtree. Otherwise it removes the order as a
-  delete does.
+* Reduce and execute confirm the candidates in order (live, and S[63:28]
+  equal). If none confirms, the command ends with a not-found pulse. If the
+  amount is below the quantity, the engine writes the new quantity and walks
+  up, lowering the share total of every ancestor that holds the node in its
+  left subtree. Otherwise it removes the order as a delete does.
 * Delete confirms, walks for the rank, then removes the node by splicing in
   its successor, updating counts, shares and balance on the way up with up to
   five rotations, and writes live = 0 into the freed node. It then notifies
@@ -680,18 +684,19 @@ The touched own order, if any, gets its new quantity, or its final record
 when it was removed. Each own order costs a read and a write of its row, about
 3 cycles, and its record.
 
-An add whose ID hit pending slots carries the set of them, a 64-bit mask.
-Pending binds of aliases share their map ways, so the set can hold several
-slots. The own table reads every slot of the set that is still pending, one
-row a cycle like the bound slots of the level. The slot whose stored S[63:28]
-equals the add's becomes bound with the add's rank, the add's records include
-it, and dispatch is asked to clear its pending entry. The others stay pending
-and get no record. For example, with slot 5 pending on X and slot 6 on Y, an
-alias of X, the add of Y reads both rows and binds slot 6.
+When dispatch commits an add whose ID hit pending slots, it claims each of
+them for the add's engine, so that an unbind of one of them follows the add
+through that engine's queue. Pending binds of aliases share their map ways,
+so an add can hit several. When the add's event arrives, the own table reads
+every pending slot that an add has claimed, one row a cycle like the bound
+slots of the level. The slot whose stored S equals the add's whole ID becomes
+bound with the add's rank, the add's records include it, and dispatch is
+asked to clear its pending entry. The others stay pending and get no record.
+For example, with slot 5 pending on X and slot 6 on Y, an alias of X, the add
+of Y reads both rows and binds slot 6. Carrying the add's own hits through
+the engine would cost a 64-bit field in every command register.
 
-When dispatch commits such an add, it claims the slots of the set for the
-add's engine, so that an unbind of one of them follows the add through that
-engine's queue. The add of an alias can make this claim just as the own table
+The add of an alias can make its claim just as the own table
 binds a slot to the add of its ID, or after it has done so. The own table
 therefore gives a slot the engine only if the slot is still pending and the
 job in progress does not change it on the same edge. Every other claim lands

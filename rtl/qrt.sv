@@ -64,6 +64,9 @@ module qrt #(
   logic [N_ENGINES-1:0][27:0] engine_scr;
   logic [N_ENGINES-1:0][7:0] engine_level;
   logic [N_ENGINES-1:0] engine_level_valid;
+  logic [3:0] more_valid;
+  logic [3:0][7:0] more_node;
+  logic [N_ENGINES-1:0] more_release;
   logic [N_ENGINES-1:0] engine_not_found;
 
   // Level table
@@ -175,6 +178,9 @@ module qrt #(
     .engine_scr(engine_scr),
     .engine_level(engine_level),
     .engine_level_valid(engine_level_valid),
+    .more_valid(more_valid),
+    .more_node(more_node),
+    .more_release(more_release),
     .level_req_valid(dispatch_level_req_valid),
     .level_req_ready(dispatch_level_req_ready),
     .level_req(dispatch_level_req),
@@ -228,6 +234,9 @@ module qrt #(
       .running_scr(engine_scr[e]),
       .running_level(engine_level[e]),
       .running_level_valid(engine_level_valid[e]),
+      .more_valid(more_valid),
+      .more_node(more_node),
+      .more_release(more_release[e]),
       .not_found(engine_not_found[e])
     );
 

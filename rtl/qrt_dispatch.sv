@@ -24,6 +24,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   input  logic [N_ENGINES-1:0][27:0] engine_scr,
   input  logic [N_ENGINES-1:0][7:0] engine_level,
   input  logic [N_ENGINES-1:0] engine_level_valid,
+  output logic [3:0] more_valid,
+  output logic [3:0][7:0] more_node,
+  input  logic [N_ENGINES-1:0] more_release,
   output logic level_req_valid,
   input  logic level_req_ready,
   output qrt_pkg::level_req_t level_req,
@@ -234,8 +237,14 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // Candidates and first hits
   logic [ENGINE_W-1:0] filter_engine;
   logic [7:0] candidate_hits;
-  logic [7:0] cand_valid;
-  logic [7:0][NODE_W-1:0] cand_node;
+  logic [3:0] cand_valid;
+  logic [3:0][NODE_W-1:0] cand_node;
+  logic [3:0] cand_more_valid;
+  logic [3:0][NODE_W-1:0] cand_more_node;
+  logic push_more;
+  logic map_many;
+  logic more_busy;
+  logic enqueue_ok;
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
   logic own_hit_any;
@@ -541,15 +550,65 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     .insert_node(map_insert_node)
   );
 
-  // Hits of the engine that owns the level, each in the candidate place of its way
+  // Hits of the engine that owns the level in way order, four in the command and the rest in
+  // the shared overflow register
   assign filter_engine = state == S_WALK_CHECK ? row_engine : dec_engine;
 
   always_comb begin
+    logic [3:0] taken;
     for (int way = 0; way < 8; way++) begin
       candidate_hits[way] = map_hit[way] && map_hit_engine[way] == filter_engine;
-      cand_node[way] = candidate_hits[way] ? map_hit_node[way] : '0;
     end
-    cand_valid = candidate_hits;
+    cand_valid = '0;
+    cand_node = '0;
+    cand_more_valid = '0;
+    cand_more_node = '0;
+    taken = 4'd0;
+    for (int way = 0; way < 8; way++) begin
+      if (candidate_hits[way]) begin
+        if (!taken[2]) begin
+          cand_valid[taken[1:0]] = 1'b1;
+          cand_node[taken[1:0]] = map_hit_node[way];
+        end else begin
+          cand_more_valid[taken[1:0]] = 1'b1;
+          cand_more_node[taken[1:0]] = map_hit_node[way];
+        end
+        taken = taken + 4'd1;
+      end
+    end
+  end
+
+  // Five or more hits of any engine, a bound on the candidates that needs no engine compare
+  always_comb begin
+    logic [3:0] hits;
+    hits = 4'd0;
+    for (int way = 0; way < 8; way++) begin
+      hits = hits + 4'(map_hit[way]);
+    end
+    map_many = hits > 4'd4;
+  end
+
+  // A removal or bind with more than four candidates lends the rest to its engine through
+  // one register, which the engine reads once it has tried the first four. Only one such
+  // command is in flight at a time, so a second one waits until the engine releases it.
+  assign push_more = (w_removal || w_bind) && (|cand_more_valid);
+  assign enqueue_ok = room_padded[dec_engine] && !(push_more && more_busy);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      more_busy <= 1'b0;
+    end else if (push_fire && push_more) begin
+      more_busy <= 1'b1;
+    end else if (|more_release) begin
+      more_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_fire && push_more) begin
+      more_valid <= cand_more_valid;
+      more_node <= cand_more_node;
+    end
   end
 
   // First order hit and every own-slot hit. The pending entries of aliases share the ID's
@@ -596,7 +655,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     if (check_lookup && w_removal && row_match && row_has_candidate && row_room) begin
       push_fire = 1'b1;
       push_engine = row_engine;
-    end else if (state == S_ENQUEUE && room_padded[dec_engine]) begin
+    end else if (state == S_ENQUEUE && enqueue_ok) begin
       push_fire = 1'b1;
     end else if (commit_fire) begin
       push_fire = 1'b1;
@@ -609,6 +668,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     push_cmd.scr = w_scr;
     push_cmd.cand_valid = cand_valid;
     push_cmd.cand_node = cand_node;
+    push_cmd.more = push_more;
     push_cmd.own_valid = 1'b0;
     push_cmd.slot = w_slot;
     if (state == S_WALK_CHECK) begin
@@ -629,7 +689,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       push_cmd.cand_node = '0;
     end
     if (w_add) begin
-      push_cmd.cand_valid = 8'b0000_0001;
+      push_cmd.cand_valid = 4'b0001;
       push_cmd.cand_node = '0;
       push_cmd.cand_node[0] = dec_node;
       push_cmd.own_valid = dec_own_valid;
@@ -653,7 +713,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       claim_valid = 1'b1;
       claim.engine_valid = 1'b1;
       claim.add = 1'b1;
-    end else if (state == S_ENQUEUE && room_padded[dec_engine] && w_bind) begin
+    end else if (state == S_ENQUEUE && enqueue_ok && w_bind) begin
       claim_valid = 1'b1;
       claim.store_scr = 1'b1;
       claim.state = SLOT_BINDING;
@@ -753,8 +813,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   end
 
   // Level row as returned, with flags for any map hit of the row's engine and for room in its
-  // queue. Only the window pushes into a queue, so room seen here still holds when the removal
-  // is enqueued, and the end of a removal needs no compare or queue lookup.
+  // queue and, with five or more hits, in the overflow register. Only the window pushes into a
+  // queue or fills that register, so room seen here still holds when the removal is enqueued,
+  // and the end of a removal needs no compare or queue lookup.
   always_comb begin
     row_candidate_any = 1'b0;
     for (int way = 0; way < 8; way++) begin
@@ -768,7 +829,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     if (state == S_WALK_WAIT && level_rsp_valid) begin
       row_match <= level_rsp_row[ROW_VALID] && level_rsp_row[ROW_KEY +: KEY_W] == w_key;
       row_has_candidate <= row_candidate_any;
-      row_room <= room_padded[level_rsp_row[ROW_ENGINE +: ENGINE_W]];
+      row_room <= room_padded[level_rsp_row[ROW_ENGINE +: ENGINE_W]] && !(map_many && more_busy);
       row_engine <= level_rsp_row[ROW_ENGINE +: ENGINE_W];
       row_incomplete <= level_rsp_row[ROW_INCOMPLETE];
       row_next_valid <= level_rsp_row[ROW_NEXT_VALID];
@@ -934,7 +995,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
           end
         end
         S_ENQUEUE: begin
-          if (room_padded[dec_engine]) begin
+          if (enqueue_ok) begin
             state <= S_IDLE;
             if (notice_take) begin
               state <= notice_state;
@@ -1041,7 +1102,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // take the next message on the edge of the push
   always_ff @(posedge clk) begin
     if (state == S_BIND_DECIDE) begin
-      enqueue_room <= room_padded[order_hit_engine];
+      enqueue_room <= room_padded[order_hit_engine] && !(map_many && more_busy);
     end else if (state == S_UNBIND_DECIDE) begin
       enqueue_room <= room_padded[slot_now.engine];
     end else if (state != S_ENQUEUE) begin

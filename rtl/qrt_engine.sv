@@ -32,6 +32,9 @@ module qrt_engine
   output logic [27:0] running_scr,
   output logic [7:0]  running_level,
   output logic        running_level_valid,
+  input  logic [3:0]  more_valid,
+  input  logic [3:0][7:0] more_node,
+  output logic        more_release,
   output logic        not_found
 );
 
@@ -217,32 +220,27 @@ module qrt_engine
 
   assign read_word = node_t'(ram_read_data);
 
-  // Candidate in way order. S_START addresses the first one straight from the command. Each
-  // later one is picked while its predecessor is read in S_CONFIRM and registered, so the
-  // eight-way pick stays off the address that S_CHECK selects with the confirm compare.
-  logic [7:0] candidate_bit;
+  // Candidate in way order. A command with more than four takes the rest from dispatch's
+  // overflow register once the first four are tried.
+  logic [3:0] candidate_bit;
   logic candidate_any;
   logic [7:0] candidate_node;
-  logic [7:0] next_candidate_bit;
-  logic next_candidate_any;
-  logic [7:0] next_candidate_node;
 
   always_comb begin
-    candidate_any = command.cand_valid != 8'd0;
-    candidate_bit = 8'd0;
-    candidate_node = 8'd0;
-    for (int way = 7; way >= 0; way--) begin
-      if (command.cand_valid[way]) begin
-        candidate_bit = 8'd1 << way;
-        candidate_node = command.cand_node[way];
-      end
+    candidate_any = command.cand_valid != 4'd0;
+    if (command.cand_valid[0]) begin
+      candidate_bit = 4'b0001;
+      candidate_node = command.cand_node[0];
+    end else if (command.cand_valid[1]) begin
+      candidate_bit = 4'b0010;
+      candidate_node = command.cand_node[1];
+    end else if (command.cand_valid[2]) begin
+      candidate_bit = 4'b0100;
+      candidate_node = command.cand_node[2];
+    end else begin
+      candidate_bit = 4'b1000;
+      candidate_node = command.cand_node[3];
     end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    next_candidate_bit <= candidate_bit;
-    next_candidate_any <= candidate_any;
-    next_candidate_node <= candidate_node;
   end
 
   // Confirmed order, still in cur during the check
@@ -702,9 +700,9 @@ module qrt_engine
       end
       S_CHECK: begin
         if (~confirm_match) begin
-          if (next_candidate_any) begin
+          if (candidate_any) begin
             ram_enable = 1'b1;
-            register_address = next_candidate_node;
+            register_address = candidate_node;
           end
         end else if (is_bind) begin
           if (~cur.root) begin
@@ -965,10 +963,15 @@ module qrt_engine
 
         S_CHECK: begin
           if (~confirm_match) begin
-            if (next_candidate_any) begin
-              x_addr <= next_candidate_node;
-              command.cand_valid <= command.cand_valid & ~next_candidate_bit;
+            if (candidate_any) begin
+              x_addr <= candidate_node;
+              command.cand_valid <= command.cand_valid & ~candidate_bit;
               state <= S_CONFIRM;
+            end else if (command.more) begin
+              command.cand_valid <= more_valid;
+              command.cand_node <= more_node;
+              command.more <= 1'b0;
+              state <= S_START;
             end else begin
               not_found_pulse <= ~is_bind;
               state <= S_FINISH;
@@ -1416,5 +1419,9 @@ module qrt_engine
   assign running_level_valid = busy & level_read_op & ~notice_taken;
 
   assign not_found = not_found_pulse;
+
+  // Dispatch's overflow register is free again once its candidates are loaded, or when the
+  // command ends without needing them
+  assign more_release = command.more & (((state == S_CHECK) & ~confirm_match & ~candidate_any) | ((state == S_FINISH) & finish_done));
 
 endmodule

@@ -52,6 +52,9 @@ module qrt_engine_tb;
   logic [27:0] running_scr;
   logic [7:0] running_level;
   logic running_level_valid;
+  logic [3:0] more_valid = '0;
+  logic [3:0][7:0] more_node = '0;
+  logic more_release;
   logic not_found;
 
   qrt_engine #(
@@ -81,6 +84,9 @@ module qrt_engine_tb;
     .running_scr(running_scr),
     .running_level(running_level),
     .running_level_valid(running_level_valid),
+    .more_valid(more_valid),
+    .more_node(more_node),
+    .more_release(more_release),
     .not_found(not_found)
   );
 
@@ -190,6 +196,8 @@ module qrt_engine_tb;
   int got_notices;
   longint unsigned got_event_cycle;
   int got_not_found;
+  int got_releases;
+  int commands_with_more = 0;
   logic pulled;
   longint unsigned pull_cycle;
   cmd_t running_cmd;
@@ -207,6 +215,9 @@ module qrt_engine_tb;
       end
       if (not_found) begin
         got_not_found++;
+      end
+      if (more_release) begin
+        got_releases++;
       end
       if (cmd_valid && cmd_ready) begin
         pulled = 1'b1;
@@ -462,50 +473,71 @@ module qrt_engine_tb;
   logic expect_not_found;
   int category;
 
-  // Candidate list: the true node (if any) among decoys, in random way order
+  // Candidate list: the true node (if any) among decoys, in random way order. With more than
+  // four, the command's places are all taken and the rest wait in the overflow register, as
+  // dispatch packs them.
   task automatic fill_candidates(inout cmd_t c, input int true_node);
     int decoys;
-    int slots [8];
+    int total;
+    int places;
+    int slots [4];
     logic [7:0] nodes [8];
     logic valid [8];
     int decoy;
     int position;
     int j;
     int swap;
-    decoys = random_below(8);
+    decoys = random_below(4);
+    if (random_below(4) == 0) begin
+      decoys = 4 + random_below(4);
+    end
     if (true_node == 0 && decoys == 0 && random_below(4) != 0) begin
       decoys = 1;
     end
+    if (true_node != 0 && decoys == 8) begin
+      decoys = 7;
+    end
+    total = decoys + (true_node != 0 ? 1 : 0);
+    places = total > 4 ? 4 : 0;
     for (int i = 0; i < 8; i++) begin
       nodes[i] = 8'(1 + random_below(255));
       valid[i] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
       slots[i] = i;
     end
-    for (int i = 0; i < 8; i++) begin
-      j = random_below(8);
+    for (int i = 0; i < 4; i++) begin
+      j = random_below(4);
       swap = slots[i];
       slots[i] = slots[j];
       slots[j] = swap;
     end
-    position = 0;
-    for (int i = 0; i < decoys && position < 8; i++) begin
-      do begin
-        decoy = 1 + random_below(255);
-      end while (decoy == true_node);
-      valid[slots[position]] = 1'b1;
-      nodes[slots[position]] = 8'(decoy);
-      position++;
-    end
-    if (true_node != 0) begin
-      if (position == 8) begin
-        position = 7;
+    // Order of the candidates: decoys and the true node at a random rank
+    position = total == 0 ? 0 : random_below(total);
+    for (int i = 0; i < total; i++) begin
+      int place;
+      if (places == 0) begin
+        place = slots[i];
+      end else begin
+        place = i;
       end
-      valid[slots[position]] = 1'b1;
-      nodes[slots[position]] = 8'(true_node);
+      valid[place] = 1'b1;
+      if (true_node != 0 && i == position) begin
+        nodes[place] = 8'(true_node);
+      end else begin
+        do begin
+          decoy = 1 + random_below(255);
+        end while (decoy == true_node);
+        nodes[place] = 8'(decoy);
+      end
     end
-    for (int i = 0; i < 8; i++) begin
-      c.cand_valid[i] = valid[i];
-      c.cand_node[i] = nodes[i];
+    c.cand_valid = {valid[3], valid[2], valid[1], valid[0]};
+    c.cand_node = {nodes[3], nodes[2], nodes[1], nodes[0]};
+    c.more = total > 4;
+    more_valid = {valid[7], valid[6], valid[5], valid[4]};
+    more_node = {nodes[7], nodes[6], nodes[5], nodes[4]};
+    if (c.more) begin
+      commands_with_more++;
     end
   endtask
 
@@ -618,11 +650,11 @@ module qrt_engine_tb;
         c.level = 8'(level_row[level]);
         c.qty = pick_qty();
         c.scr = scr;
-        c.cand_valid = 8'(random64());
+        c.cand_valid = 4'(random64());
         c.cand_node[0] = 8'(node);
-        for (int i = 1; i < 8; i++) begin
-          c.cand_node[i] = 8'(random64());
-        end
+        c.cand_node[1] = 8'(random64());
+        c.cand_node[2] = 8'(random64());
+        c.cand_node[3] = 8'(random64());
         expect_event = 1'b1;
         expected_event = '0;
         expected_event.kind = EV_ADD;
@@ -796,6 +828,7 @@ module qrt_engine_tb;
     got_events = 0;
     got_notices = 0;
     got_not_found = 0;
+    got_releases = 0;
     pulled = 1'b0;
     cmd = c;
     cmd_valid = 1'b1;
@@ -837,6 +870,9 @@ module qrt_engine_tb;
     end
     if (got_not_found != (expect_not_found ? 1 : 0)) begin
       fail($sformatf("%0d not-found pulses for %s, expected %0d", got_not_found, op.name(), expect_not_found));
+    end
+    if (got_releases != (c.more ? 1 : 0)) begin
+      fail($sformatf("%0d overflow releases for %s, expected %0d", got_releases, op.name(), c.more));
     end
 
     latency = expect_event ? (got_event_cycle - pull_cycle) : occupancy;
@@ -980,6 +1016,10 @@ module qrt_engine_tb;
     end
     $display("cycles in update %0d, walk %0d, descent %0d; rotations %0d (double %0d, at the root %0d); parent fixes %0d (two with a fetch %0d); successor is the right child %0d",
              update_cycles, walk_cycles, descend_cycles, rotations, double_rotations, root_rotations, fix_writes, fix_pairs, successor_is_right);
+    $display("commands with more than four candidates %0d", commands_with_more);
+    if (commands_with_more == 0) begin
+      fail("no command with more than four candidates");
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -26,6 +26,9 @@ module dispatch_tb;
   logic [N-1:0][27:0] engine_scr;
   logic [N-1:0][7:0] engine_level;
   logic [N-1:0] engine_level_valid;
+  logic [3:0] more_valid;
+  logic [3:0][7:0] more_node;
+  logic [N-1:0] more_release;
   logic dispatch_level_valid;
   logic dispatch_level_ready;
   level_req_t dispatch_level_req;
@@ -78,6 +81,9 @@ module dispatch_tb;
     .engine_scr(engine_scr),
     .engine_level(engine_level),
     .engine_level_valid(engine_level_valid),
+    .more_valid(more_valid),
+    .more_node(more_node),
+    .more_release(more_release),
     .level_req_valid(dispatch_level_valid),
     .level_req_ready(dispatch_level_ready),
     .level_req(dispatch_level_req),
@@ -167,6 +173,8 @@ module dispatch_tb;
     logic [7:0] slot_node;
     logic own_clear;
     logic [27:0] own_clear_low;
+    logic [3:0] more_valid;
+    logic [3:0][7:0] more_node;
   } expect_t;
 
   expect_t expected [int];
@@ -180,6 +188,7 @@ module dispatch_tb;
   int seen_level_free = 0;
   int seen_pending_add = 0;
   int seen_pending_aliases = 0;
+  int seen_more = 0;
   int seen_bind_found = 0;
   int seen_pending_bind = 0;
   int seen_reject = 0;
@@ -241,16 +250,45 @@ module dispatch_tb;
     return c;
   endfunction
 
-  // Candidates: hits of one engine, each in the place of its way
-  function automatic void candidates(input logic [27:0] low, input logic [2:0] engine, inout cmd_t c);
+  // Candidates: hits of one engine in way order, four in the command and the rest in the
+  // overflow register
+  function automatic void candidates(input logic [27:0] low, input logic [2:0] engine, inout expect_t x);
+    int taken;
+    taken = 0;
     for (int v = 0; v < 8; v++) begin
       logic [31:0] entry;
       entry = model_way(low, v);
       if (model_hit(low, v) && entry[30:28] == engine) begin
-        c.cand_valid[v] = 1'b1;
-        c.cand_node[v] = entry[27:20];
+        if (taken < 4) begin
+          x.command.cand_valid[taken] = 1'b1;
+          x.command.cand_node[taken] = entry[27:20];
+        end else begin
+          x.more_valid[taken - 4] = 1'b1;
+          x.more_node[taken - 4] = entry[27:20];
+        end
+        taken++;
       end
     end
+    x.command.more = x.more_valid != 4'd0;
+    if (x.command.more) begin
+      seen_more++;
+    end
+  endfunction
+
+  // Node of the confirmed order among a command's candidates, or -1
+  function automatic int confirmed(input expect_t x, input int e, input logic [63:0] scr);
+    int found;
+    found = -1;
+    for (int k = 7; k >= 0; k--) begin
+      int n;
+      logic valid;
+      n = k < 4 ? x.command.cand_node[k] : x.more_node[k - 4];
+      valid = k < 4 ? x.command.cand_valid[k] : x.more_valid[k - 4];
+      if (valid && node_live[e][n] && node_scr[e][n][63:28] == scr[63:28]) begin
+        found = n;
+      end
+    end
+    return found;
   endfunction
 
   function automatic void remove_order(input int e, input int n, inout expect_t x);
@@ -366,7 +404,7 @@ module dispatch_tb;
         x.command = base_command(m, CMD_ADD);
         x.command.level = 8'(r);
         x.command.incomplete = level[r].marked || model_flag;
-        x.command.cand_valid = 8'b0000_0001;
+        x.command.cand_valid = 4'b0001;
         x.command.cand_node[0] = 8'(n);
         x.command.own_valid = own_hit;
         if (own_hit) begin
@@ -410,21 +448,14 @@ module dispatch_tb;
       x.command = base_command(m, cmd_op_t'({1'b0, m.kind}));
       x.command.level = 8'(r);
       x.command.incomplete = level[r].marked || model_flag;
-      candidates(m.scr[27:0], 3'(e), x.command);
-      if (x.command.cand_valid == 8'd0) begin
+      candidates(m.scr[27:0], 3'(e), x);
+      if (x.command.cand_valid == 4'b0000) begin
         model_counts[3]++;
         return;
       end
       x.valid = 1'b1;
       x.engine = e;
-      found = -1;
-      for (int k = 7; k >= 0; k--) begin
-        int n;
-        n = x.command.cand_node[k];
-        if (x.command.cand_valid[k] && node_live[e][n] && node_scr[e][n][63:28] == m.scr[63:28]) begin
-          found = n;
-        end
-      end
+      found = confirmed(x, e, m.scr);
       if (found > 0) begin
         if (m.kind != MSG_DELETE && int'(m.qty) < node_qty[e][found]) begin
           node_qty[e][found] -= int'(m.qty);
@@ -462,7 +493,7 @@ module dispatch_tb;
         x.command = base_command(m, CMD_BIND);
         x.command.incomplete = model_flag;
         x.command.own_valid = 1'b1;
-        candidates(m.scr[27:0], e, x.command);
+        candidates(m.scr[27:0], e, x);
         c = '0;
         c.store_scr = 1'b1;
         c.scr = m.scr;
@@ -471,14 +502,7 @@ module dispatch_tb;
         c.engine_valid = 1'b1;
         c.engine = e;
         expected_claims.push_back(c);
-        found = -1;
-        for (int k = 7; k >= 0; k--) begin
-          int n;
-          n = x.command.cand_node[k];
-          if (x.command.cand_valid[k] && node_live[e][n] && node_scr[e][n][63:28] == m.scr[63:28]) begin
-            found = n;
-          end
-        end
+        found = confirmed(x, e, m.scr);
         x.slot_index = m.slot;
         if (found > 0) begin
           x.slot_next = SLOT_BOUND;
@@ -560,6 +584,7 @@ module dispatch_tb;
   cmd_op_t stub_op [N];
   logic [27:0] stub_scr [N];
   logic [7:0] stub_level [N];
+  logic stub_more [N];
   int notice_taken_cycle [N];
   logic [27:0] notice_taken_scr [N];
   int cycle = 0;
@@ -627,7 +652,7 @@ module dispatch_tb;
   endfunction
 
   function automatic string show(input cmd_t c);
-    return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h own %b slot %0d", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.own_valid, c.slot);
+    return $sformatf("op %0d seq %0d level %0d inc %b qty %0d scr %h cand %b %h more %b own %b slot %0d", c.op, c.seq, c.level, c.incomplete, c.qty, c.scr, c.cand_valid, c.cand_node, c.more, c.own_valid, c.slot);
   endfunction
 
   // Handshakes are captured at the rising edge and answered at the falling edge, so the stubs
@@ -716,6 +741,11 @@ module dispatch_tb;
     direct_ready_random = $urandom_range(0, 2) != 0;
     // Engines
     for (int e = 0; e < N; e++) begin
+      more_release[e] = 1'b0;
+      if (stub_more[e] && stub_busy_left[e] == 0) begin
+        more_release[e] = 1'b1;
+        stub_more[e] = 1'b0;
+      end
       if (seen_notice_taken[e]) begin
         stub_notice[e] = 1'b0;
         stub_busy[e] = 1'b0;
@@ -751,10 +781,15 @@ module dispatch_tb;
             $display("      expected engine %0d command %s", x.engine, show(x.command));
             errors++;
           end
+          if (x.command.more && (more_valid != x.more_valid || more_node != x.more_node)) begin
+            $display("ERROR cycle %0d engine %0d overflow %b %h expected %b %h", cycle, e, more_valid, more_node, x.more_valid, x.more_node);
+            errors++;
+          end
           apply_effects(x);
           expected.delete(seq);
         end
         expected[-1 - e] = x;
+        stub_more[e] = seen_cmd[e].more;
         stub_busy[e] = 1'b1;
         stub_busy_left[e] = $urandom_range(0, stub_delay[e]);
         stub_op[e] = seen_cmd[e].op;
@@ -1223,6 +1258,7 @@ module dispatch_tb;
       stub_op[e] = CMD_ADD;
       stub_scr[e] = '0;
       stub_level[e] = '0;
+      stub_more[e] = 1'b0;
       stub_content[e] = '0;
       notice_taken_cycle[e] = 0;
       notice_taken_scr[e] = '0;
@@ -1317,8 +1353,9 @@ module dispatch_tb;
 
     $display("dispatch_tb: drops map %0d node %0d level %0d, not found %0d", model_counts[0], model_counts[1], model_counts[2], model_counts[3]);
     $display("dispatch_tb: %0d new levels, %0d freed (%0d marked), %0d map moves", seen_new_level, seen_level_free, seen_marked_free, seen_moves);
+    $display("dispatch_tb: %0d commands with more than four candidates", seen_more);
     $display("dispatch_tb: binds %0d found, %0d pending, %0d by add (%0d among aliases), %0d rejected; unbinds %0d queued, %0d direct", seen_bind_found, seen_pending_bind, seen_pending_add, seen_pending_aliases, seen_reject, seen_unbind_cmd, seen_unbind_direct);
-    if (model_counts[0] == 0 || model_counts[1] == 0 || model_counts[2] == 0 || model_counts[3] == 0 || seen_marked_free == 0 || seen_moves == 0 || seen_pending_add == 0 || seen_pending_aliases == 0 || seen_bind_found == 0 || seen_unbind_cmd == 0 || seen_unbind_direct == 0 || seen_reject == 0) begin
+    if (model_counts[0] == 0 || model_counts[1] == 0 || model_counts[2] == 0 || model_counts[3] == 0 || seen_marked_free == 0 || seen_moves == 0 || seen_pending_add == 0 || seen_pending_aliases == 0 || seen_more == 0 || seen_bind_found == 0 || seen_unbind_cmd == 0 || seen_unbind_direct == 0 || seen_reject == 0) begin
       $display("ERROR weak coverage");
       errors++;
     end
