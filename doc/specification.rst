@@ -1092,6 +1092,17 @@ rest of the engine, and on one gate they gave the engine's clock tree its
 latest leaves (runs r20 and r24). The new gate opens only when a command is
 taken, so the hold multiplexers of those registers are gone as well.
 
+Five more were made on 26 December 2026 (run r27), each for a case that the
+top-level testbench now runs and that failed before. A level-empty notice no
+longer frees a row that a running or finished add has refilled, and a
+removal that confirms nothing at an empty level sends a notice of its own so
+that a kept row is freed later. An add's claim of a pending slot no longer
+overwrites a newer state of the slot, and an add waits for a queued or running
+add of the same S[27:0]. The add of a pending ID binds its slot whatever other
+pending aliases exist. Removals and binds try up to eight candidates through
+the overflow register. Dispatch counts both misses that it can see in one
+cycle. These changes add 0.07 points at the floorplan (54.8%).
+
 The outline was then computed from the frozen netlist. Synthesis gives
 14,321 um2 of cells, scan flops add 1,190 um2 and the twelve macros take
 13,494 um2, 29,005 um2 in all. At 54% the core needs 53,714 um2, and the 3:2

@@ -131,9 +131,3 @@ build = "openroad -exit -no_init tests/faults/metrics_clock.tcl"
 command = "make metrics-clock"
 says = "clock FAIL"
 needs = ["build/flow/base/results/asap7/qrt/base/6_final.odb", "build/flow/base/results/asap7/qrt/base/6_final.spef"]
-
-# Every notice carries a map clear, so the level-empty test of a notice's first step is never reached
-[[coverage.exclude]]
-module = "qrt_dispatch"
-text = ["end else if (sel_level_empty && !sel_in_use) begin"]
-reason = "every engine notice has map_clear tied high and every own-table notice is a map clear, so notice_state always takes S_CLEAR and this else-if is never evaluated; an empty level is freed from S_CLEAR after the clear"
