@@ -1080,6 +1080,7 @@ def case_hazards(engines):
     level_refilled_at_once(case, ids)
     level_refilled_behind_full_queue(case, ids)
     bound_slot_then_alias(case, ids)
+    level_kept_for_missed_removal(case, ids)
     return case
 
 
@@ -1208,6 +1209,39 @@ def level_refilled_behind_full_queue(case, ids):
         case.reduce(refill, 5)
         case.delete(refill)
         case.read(REG_LIVE_LEVELS)
+
+
+def level_kept_for_missed_removal(case, ids):
+    """The last order of a level on engine 4 is deleted, and a removal of an alias follows."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("One level on each engine at bids 6000 to 6005, the one on engine 4 holding order\n"
+                 "A, and a second order on engines 0 to 3, so that a new level goes to engine 4")
+    holder = None
+    for engine in range(6):
+        order_id = ids.fresh()
+        case.add(order_id, BID, 6000 + engine, 10)
+        assert model.orders[order_id].engine == engine
+        if engine == 4:
+            holder = order_id
+    for engine in range(4):
+        case.add(ids.fresh(), BID, 6000 + engine, 20)
+
+    for kind, label in ((DELETE, "a delete"), (REDUCE, "a reduce"), (EXECUTE, "an execute")):
+        case.comment("Level L at bid 6100 on engine 4 with one order B. B is deleted, and at once\n"
+                     "%s of Y, an alias of A that is not live, arrives at L. Dispatch keeps L for\n"
+                     "it, and the engine, which finds A but not Y, frees L with a notice of its own"
+                     % label)
+        lone = ids.fresh()
+        case.add(lone, BID, 6100, 30)
+        assert model.orders[lone].engine == 4
+        case.drain()
+        case.delete(lone)
+        case.feed(alias_of(ids, holder), BID, 6100, 5, kind)
+        case.read(REG_LIVE_LEVELS)
+        assert model.read(REG_LIVE_LEVELS) == 6
+        case.read(REG_NOT_FOUND)
+        case.read(REG_ENGINE_FREE + 4)
 
 
 def bound_slot_then_alias(case, ids):
