@@ -125,7 +125,8 @@ View               Corner         Mode         Content
 =================  =============  ===========  =====================================================
 
 Each Liberty view is written in a session with only its own corner loaded, so
-the fast view carries the fast clock-to-output. The SDC files are the mode
+the fast view carries the fast clock-to-output, and from the revision's
+functional SDC as handed off, so ``scan_en`` has no timing arc. The SDC files are the mode
 constraints resolved on the final database: the clocks are propagated, the
 port budgets are counted from the built tree (``-reference_pin`` on a flop
 at the mean clock arrival), and the inputs have an ideal drive in place of
@@ -153,7 +154,8 @@ grid above the block come on top and must fit the chip's own share. The
 chip's bumps over the block must therefore be at 50 um pitch per rail or
 finer.
 
-The block is estimated at about 50 mW (1.2 W/mm2 over 250 x 167 um), of which
+The block is estimated at about 50 mW (0.9 W/mm2 over the 288.36 x 192.24 um
+outline), of which
 the twelve SRAM macros are estimated at 19.2 mW. These are estimates, since
 the macro figures are not from a characterised SRAM.
 

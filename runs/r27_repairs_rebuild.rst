@@ -1,0 +1,163 @@
+=====================================================================
+r27: repairs of level freeing, alias handling and counts, and rebuild
+=====================================================================
+
+Five functional faults were found by directed stimulus against the
+Interface and the Specification, together with three faults of the
+constraints and the floorplan. This record gives each RTL change after
+freeze with its reason and the test that failed before it, then the
+constraint and floorplan changes, then the rebuild from synthesis in a fresh
+clone (``/var/cache/qrt-rel16``, build folder empty at its start) at commit
+``9df778f``. Later commits change only documents, test cases and the
+sign-off configuration, so the layout is that of the present RTL.
+
+RTL changes
+===========
+
+Each test below is part of the top-level testbench's cases (``model/gen_cases.py``
+writes them, and the model gives the expected records and register values).
+Each failed on the RTL of r26 with the line shown and passes now.
+
+Level freed under a refilling add (commit ``6f8f2c5``)
+   An engine hands its level-empty notice to the holding register in
+   ``qrt`` and takes its next command at once. Dispatch judged whether the
+   level was in use only from the engine's two queue entries and the command
+   being pushed, so an add at the same level that the engine had already
+   taken, or one that had finished while the notice waited, was not seen
+   and the row was freed under a live order. Dispatch now also counts the
+   engine's running level command, and it keeps the row when its root is not
+   zero at the first read of the unlink walk. A row kept that way for a
+   removal that then confirms nothing would never be freed, so such a
+   removal at a level whose root is zero sends a level-empty notice of its
+   own. Case ``hazards``, first form (delete, add at the next cycle, bind
+   three cycles later)::
+
+       BENCH FAIL hazards: line 998: register 0b reads 00000000, expected 00000001
+
+   The second form, with ``rank_ready`` held low for 600 cycles (a new case
+   line ``H``) and 0 or 10 reduces ahead, read ``LIVE_LEVELS`` 1 for 2.
+
+Claim of an alias overwrites a bound slot (commit ``1914019``)
+   Dispatch sampled a pending slot when it decided an add and claimed it at
+   commit, and the own table applied the claim after its own change of the
+   slot. An alias added 15 to 17 cycles after the slot's own add put the
+   bound slot back to pending. The own table now applies an add's claim only
+   to a slot that is still pending and that the job in progress does not
+   change on the same edge. An add also waits for a queued or running add of
+   the same S[27:0], because an unbind that followed the alias's engine
+   could otherwise overtake the first add. Case ``hazards`` sweeps the gap
+   from 1 to 30 cycles::
+
+       watchdog: no transfer for 20000 cycles at line 259, slot 44 still waits for the record of line 257
+
+Second pending alias never bound (commits ``9da4154``, ``a76f47d``)
+   Dispatch passed only the first own-slot hit with an add, and the own
+   table compared S[63:28] of that one slot. The add's claim now gives every
+   pending slot of its hits the add's engine, and the own table reads every
+   claimed pending slot when the add's event arrives and binds the one whose
+   whole S is the add's ID (the event carries S[27:0] beside S[63:28]). A
+   first version carried the hits as a 64-bit set in every command register
+   and took the floorplan to 55.75% on its own. Case ``alias``::
+
+       watchdog: no transfer for 20000 cycles at line 260, slot 6 still waits for the record of line 242
+
+Five or more aliases on one engine (commit ``9df778f``)
+   A command held four candidates in way order, so an order behind four
+   aliases on its engine was never confirmed. The command still holds four,
+   and a removal or bind with five to eight hands the rest to its engine
+   through one overflow register in dispatch, which the engine loads once
+   the first four fail and then releases. One such command is in flight at a
+   time. A first version with eight places in every command took the
+   floorplan to 55.2% on its own, over the floorplan check's 55%. Case
+   ``alias``, five to eight aliases bound, reduced, deleted and executed::
+
+       BENCH FAIL alias: record mismatch at line 277: expected ... (slot 3 status 0 orders 3 shares 30 qty 10 seq 8), received ... (slot 3 status 4 orders 0 shares 0 qty 0 seq 8)
+
+   The same line fails with the overflow disabled in a scratch copy.
+
+Two NOT_FOUND misses in one cycle (commit ``92f48c6``)
+   Dispatch registered one bit for the take of a removal whose bucket has no
+   head and for the end of the previous removal's walk with no candidate,
+   which opens the window for that take. It now passes a count of up to two.
+   Case ``registers``, 20 back-to-back deletes of unknown IDs::
+
+       BENCH FAIL registers: line 982: register 0a reads 0000000b, expected 00000014
+
+The model had copied two of these limits (four candidates, and only the
+first own-slot hit offered to an add). It now follows the Interface, and
+every case file it writes was unchanged by that, since the generator used to
+refuse any case that reached either limit.
+
+Checks of the RTL at commit ``c92eb77``:
+
+==========================  ==================  ==================
+Check                       r26 RTL             r27 RTL
+==========================  ==================  ==================
+Bench runs                  11 of 11            11 of 11
+msg_cycles, rank latency    7.11, 56            7.11, 56
+Coverage, lines / branches  99.4% / 99.2%       99.4% / 99.1%
+Mutants, all / control      29 of 30, 19 of 20  28 of 30, 19 of 20
+Four-state reset            pass                pass
+Unit benches (Verilator)    10 of 10            10 of 10
+Floorplan utilization       54.73%              54.84%
+==========================  ==================  ==================
+
+The mutant draw follows the RTL text and changed with it. Survivors are 19
+and 91 (known since r14) and 26, in engine 2, which makes S_ADD_TAIL take
+S_CHECK's branch of the ``rank_active`` logic. That branch only ever sets
+``rank_active``, which is already 1 in S_ADD_TAIL, and an induction proof
+in Yosys on the engine alone (not committed) found no reachable state in
+which the change shows. Survivor 102 of the first draw, the level-empty
+notice of a missed removal in engine 4, is now caught by a ``hazards``
+section that steers a level onto engine 4. The coverage exclusion of the
+notice's level-empty branch matched nothing after the level change and was
+removed.
+
+Constraints and floorplan
+=========================
+
+Shift timing
+   The shift SDC held ``scan_en`` high at the port. The port also drives
+   the test enable of every clock gate, and OpenSTA passes no clock through
+   a gate whose enable is a constant 1, so every flop behind the 19 gates
+   was untimed in shift, and the stage checks did not look for unconstrained
+   endpoints in shift. The SDC now holds the scan flops' SE pins and leaves
+   the gates' test enable free, and the check covers shift as the other
+   modes. With the old shift SDC the check fails: 4,362 unconstrained
+   endpoints on the synthesised netlist and 13,364 on the stitched global
+   placement (r26's RTL). With the new one, both pass on r27::
+
+       flow/constraints/shift.sdc on 3_3_place_gp.odb
+       constraints clean
+
+   Every sign-off run before r27 therefore timed shift on the ungated
+   ``clk_core`` flops (7,132 with r26's RTL) and the ``clk_reg`` flops only.
+
+Hand-off Liberty views
+   ``make handoff`` wrote the Liberty views from the implementation SDC,
+   where ``scan_en`` is free, so the views had one-cycle ``scan_en`` arcs that
+   no delivered mode has. They are now written from each revision's
+   functional SDC as handed off. Not yet run on a final database.
+
+Level table orientation
+   The level table was placed R0, its pins facing the last map bank. It is
+   now MY, facing the own table across the channel of the level arbiter and
+   the own-table datapath, as the Specification's Floorplan section has it,
+   and the floorplan check holds its orientation and place.
+
+Rebuild
+=======
+
+Stage times at 8 threads::
+
+    synth: 400 s
+    floorplan: 129 s
+    global_place: 902 s
+
+The floorplan::
+
+    Cells 14583.1 um2 (scan adds 1194.6), SRAMs 13494.2 um2, utilization 54.8%
+
+Scan chains after global placement: 15 chains of 1,088 or 1,089
+``clk_core`` flops and one of 58 ``clk_reg`` flops (16,386 flops), with 19
+hops between clock nets.

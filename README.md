@@ -13,71 +13,63 @@ design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model, with 99% line and branch
-coverage. Run r11, one `make signoff` from a clean checkout, took it to a
-routed GDS with no router, DRC or LVS faults, proved the netlist equal to the
-RTL and ran the whole sign-off in both modes. Run r12 added the timing ECO on
-that routed database, and its complete sign-off run reads SIGNOFF OPEN: 24
-checks pass, and `slack`, `electrical` and `faults` are open (`size` passes
-against the corrected plan). After the ECO, setup at SS misses by 6.2 ps on
-13 endpoints, hold at FF by 10.8 ps on 20, and the slew limit on 2 pins. The
-clock tree's own skew, insertion and SRAM-lead limits are missed as well.
+coverage. Its latest changes after freeze (run r27) mend five faults that
+directed cases showed against the Interface: a level row freed while a
+refilling add had put an order in its tree, an alias's slot claim that put a
+bound slot back to pending, a second pending alias that its own add never
+bound, orders behind four aliases on one engine that removals and binds
+never reached, and a NOT_FOUND count that lost one of two misses in a
+cycle. The floorplan of that RTL reads 54.84%. Its layout (r27) is being
+rebuilt from synthesis. The timing ECO, the sign-off and the B0 ECO have not
+run on it, so the figures below that name earlier runs are of earlier RTL.
 
-Since then the RTL has had three changes after freeze (runs r14 and r26),
-the pins are placed by script with `clk_core` at the flops' centroid, the scan
-chains are stitched by clock gate, the clock tree is built in parts without
-delay buffers (r15) with every gate and SRAM tap chosen on a global route
-(r16, r20), and the ECO route keeps every wire that the repair did not
-change (r17). The rebuild with these (r18, continued as r20, r23 and r25) is
-routed with no violation and has been through the timing ECO. On its final
-database (r25) the sign-off's `slack` and `electrical` checks, run on their
-own, read setup -4.9 ps at SS on 3 endpoints, hold -7.8 ps at FF on 2
-register-port scan hops, and one pin at 244.1 ps against the 200 ps slew
-limit. The hold misses came from `clk_reg`, which had lost its tree, the
-setup miss from nets that the ECO had timed on a light placement estimate,
-and the slew pin from a long wire that `repair_design` does not buffer. The
-flow now builds the `clk_reg` tree, puts a relay buffer on such wires, and
-runs a second ECO round on the first round's extracted route where a miss
-remains. On r25's route that second round, timed in our own OpenSTA session
-with the sign-off SDC, left setup at +3.2 ps and hold at +10.1 ps at FF with
-no slew violation; the sign-off command has not timed it yet.
+The last complete sign-off run, r12, reads SIGNOFF OPEN: 24 checks pass, and
+`slack`, `electrical` and `faults` are open. The last routed database through
+the ECO, r25 (RTL of r14), reads setup -4.9 ps at SS on 3 endpoints, hold
+-7.8 ps at FF on 2 register-port scan hops and one pin at 244.1 ps against
+the 200 ps slew limit, in the sign-off's `slack` and `electrical` checks run
+on their own. The flow has since been changed for each of those causes: the
+`clk_reg` tree is built again, long wires get a relay buffer, a second ECO
+round repairs on the first round's extracted route, each engine's command
+registers have a clock gate of their own, and the ECO delays a clock gate
+whose flops arrive early. r26 (RTL before r27) read 82.3 ps of `clk_core` skew
+at SS on its global route, against the 80 ps limit, and was routed with no
+violation; it did not go through the ECO.
 
-The `clk_core` skew read 130.2 ps on r25, because each engine's command
-registers stood beside dispatch under the engine's own gate (r24). They now
-have a gate of their own (r26), which also takes the hold multiplexers off
-them and brings the floorplan to 54.73%. The rebuild r26 with every change
-above reads 82.3 ps of skew at SS (59.3 ps at FF), insertion 322.7 to 405.0
-ps and SRAM leads of 31.9 to 64.0 ps at global route, where r20 read 124.2
-ps; engine 3's gate group, tapped 30.7 ps early, is most of what is left,
-and the ECO now puts a delay buffer in front of a gate whose flops arrive
-more than 20 ps early on the extracted wires. r26 is routed with no
-violation; its ECO and sign-off are the next runs. The whole sign-off
-has not run on a rebuild, so the rows below that name r12 or r11 still give
-those runs' figures. The B0 stage has run end to end on r12's database
-(r21): 0.85% of cells changed and the route is clean, but the router moved
-the wires of 52 clock nets and 37 data pins stayed over B0's 140 ps; its
-repair alone on r25, with the relay step, changed 0.7% of cells and left one
-port net over 140 ps. Every open item stands in `signoff/pending` with its
-figure.
+In every sign-off run up to r25 the shift mode timed only the ungated
+`clk_core` flops (7,132 with r26's RTL) and the `clk_reg` flops. The shift
+constraints held `scan_en` at the port, which also drives the test enable of
+every clock gate, and OpenSTA passes no clock through a gate whose enable is
+a constant 1. The constraints now hold `scan_en` at the scan flops, so every
+flop is timed in shift, and the flow's constraint checks fail on an
+unconstrained shift endpoint. Sign-off has not yet timed shift this way, so
+nothing below calls shift timing met.
+
+The B0 stage has run end to end on r12's database (r21): 0.85% of cells
+changed and the route is clean, but the router moved the wires of 52 clock
+nets and 37 data pins stayed over B0's 140 ps. Its repair alone on r25, with
+the relay step, changed 0.7% of cells and left one port net over 140 ps.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.11 = 42.7 | signoff `bench` figures, RTL of r26 (commit 1a27b8c) | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `bench` figures, RTL of r26 (commit 1a27b8c) | met in RTL simulation |
-| Bench runs against the model | all pass | 11 of 11 | signoff `bench`, RTL of r26 (commit 1a27b8c) | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.2% branches | signoff `coverage`, RTL of r26 (commit 1a27b8c) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | signoff `mutants`, RTL of r26 (commit 1a27b8c) | met, the two survivors listed in r14 |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.11 = 42.7 | signoff `bench` figures, RTL of r27 (commit 40947cc) | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `bench` figures, RTL of r27 (commit 40947cc) | met in RTL simulation |
+| Bench runs against the model | all pass | 11 of 11 | signoff `bench`, RTL of r27 (commit 40947cc) | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.1% branches | signoff `coverage`, RTL of r27 (commit 40947cc) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, RTL of r27 (commit 40947cc) | met; survivors 19 and 91 as in r14, and 26, which the r27 record shows to change no output |
 | Cells | planned 137,000, at most 205,500 | 114,617 after synthesis, 103,110 without buffers and ties | signoff `size`, r12 netlist (commit 2c2cab8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Setup at SS, 1.111 ns | slack at least 0 | -4.9 ps, 3 endpoints, TNS -9.4 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift passes; the second ECO round on that route, timed by our own OpenSTA session with the sign-off SDC: +3.2 ps | signoff `slack` run on its own, r25 (commit a2d268e); second round, r25 record (commit be7fd39) | open |
-| Hold at SS and FF | slack at least 0 | passes at SS; -7.8 ps at FF on 2 endpoints and -0.7 ps at TT on 1, func and shift, register-port scan hops under a clk_reg port that had no tree; the second ECO round, own timing: +10.1 ps at FF | signoff `slack` run on its own, r25 (commit a2d268e) | open |
+| Setup at SS, 1.111 ns | slack at least 0 | -4.9 ps, 3 endpoints, TNS -9.4 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift timed on the ungated flops only (see above); the second ECO round on that route, timed by our own OpenSTA session with the sign-off SDC: +3.2 ps | signoff `slack` run on its own, r25 (commit a2d268e); second round, r25 record (commit be7fd39) | open |
+| Hold at SS and FF | slack at least 0 | passes at SS; -7.8 ps at FF on 2 endpoints and -0.7 ps at TT on 1, func and shift (shift on the ungated flops only), register-port scan hops under a clk_reg port that had no tree; the second ECO round, own timing: +10.1 ps at FF | signoff `slack` run on its own, r25 (commit a2d268e) | open |
 | Max transition | 200 ps | 244.1 ps, 1 pin over (place27415/A) at SS, TT and FF; none after the second ECO round with its relay buffer (own timing) | signoff `electrical` run on its own, r25 (commit a2d268e) | open |
-| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.73% at the floorplan (r25 with r14's RTL: 55.01%), 58.0% final (r25) | own check, r26 floorplan (commit 1a27b8c) | met at the floorplan of the present RTL |
+| Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.84% at the floorplan, 58.0% final (r25, RTL of r14) | own check, r27 floorplan (commit 9df778f) | met at the floorplan of the present RTL |
 | SLVT share of cells | at most 32% | 4.66% | own check, r25 (commit a2d268e) | met |
 | Hold buffers | under 8% of cell area | 1.79% (4,225 buffers) | own check, r25 (commit a2d268e) | met |
 | Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | final database of r25: 130.4 ps, 314.7 to 445.1 ps, 14.7 to 77.2 ps (FF: 108.8 ps skew); r26 at global route (not a sign-off database): 82.3 ps, 322.7 to 405.0 ps, 31.9 to 64.0 ps (FF: 59.3 ps); r12: 128.1 ps, 488.1 ps, 41.9 to 103.5 ps | own check, r25 (commit a2d268e); `clock_groups.tcl` on r26's global route (commit eee7014) | open (insertion met on r25) |
-| Scan chains | 16, balanced, shift through all | 15 x 1,084 to 1,085 and 1 x 59 (16,160 flops), shift simulation passes on the final netlist | own check, r11 (commit 4e77dae) | met |
-| Four-state reset simulation | no unknown control output | passes | own check, r11 (commit 4e77dae) | met |
+| Scan chains | 16, balanced, shift through all | 15 x 1,088 to 1,089 and 1 x 58 (16,386 flops) after global placement; the shift simulation passed on r11's final netlist and has not run on r27 | chains: r27 global placement (commit 9df778f); shift: own check, r11 (commit 4e77dae) | chains met; shift not run on the present RTL |
+| Four-state reset simulation | no unknown control output | passes | own check, RTL of r27 (commit 40947cc) | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 (commit 4e77dae) | met |
 | Equivalence, structure, crossings | pass | pass | signoff, r11 (commit 4e77dae) | met |
 | Netlist against RTL | proved equal | equal; 1,671 of 51,353 compare points rest on random cycles | signoff `rtl`, r11 (commit 4e77dae) | met |
@@ -137,8 +129,8 @@ metrics` and `make scan-shift` run the own checks, and `make synth`,
 `make route`, `make eco` and `make finish` run the flow stages. A stage runs again only
 when the content of its inputs changes. `make handoff` collects the hand-off
 views (GDS, netlist, SPEF, SDC, LEF and Liberty for SS and FF) in
-`build/handoff`, with each Liberty view written from the final SDC without its
-driving cells. `make eco` repairs timing on the detailed-routed database with its extracted
+`build/handoff`, with each Liberty view written from the revision's
+functional SDC as handed off, without driving cells. `make eco` repairs timing on the detailed-routed database with its extracted
 wires and routes again, and the finish stage reads its result. Where the
 extraction of that route still shows a setup, hold or slew miss, the stage
 repairs and routes a second time with small margins (`flow/eco.mk`). It extracts in
