@@ -143,16 +143,25 @@ Level table orientation
    The level table was placed R0, its pins facing the last map bank. It is
    now MY, facing the own table across the channel of the level arbiter and
    the own-table datapath, as the Specification's Floorplan section has it,
-   and the floorplan check holds its orientation and place.
+   and the floorplan check holds its orientation and place. It passes on
+   r27's legalised global placement, and on a copy of it with the level
+   table turned back to R0 it fails::
+
+       FAIL level table u_level_table.u_sram.u_macro is not between the map banks and the own table facing east (R0)
 
 Rebuild
 =======
 
-Stage times at 8 threads::
+Stage times at 8 threads, beside a CI dry run for part of the time::
 
     synth: 400 s
     floorplan: 129 s
     global_place: 902 s
+    place: 439 s
+    cts: 2457 s
+    grt: 2912 s
+
+Placement repair ended at ``wns max -8.22`` (r26: -32.6 ps).
 
 The floorplan::
 
@@ -161,3 +170,66 @@ The floorplan::
 Scan chains after global placement: 15 chains of 1,088 or 1,089
 ``clk_core`` flops and one of 58 ``clk_reg`` flops (16,386 flops), with 19
 hops between clock nets.
+
+The tree stage (each gate and SRAM tapped on a global route, as in r26)
+sees 7,263 ungated ``clk_core`` sinks, 933 under each engine's main gate and
+93 under each command gate. Every gate group but one came within 17.2 ps of
+the ungated mean. Engine 3's main gate is again tapped early, as in r26
+(-30.7 ps there)::
+
+    g_engine\[3\].u_engine.u_clock_gate.u_cell from clock_pad_net_2: flops at 367.2 ps, -32.6 ps from the mean
+    g_engine\[5\].u_engine.u_clock_gate.u_cell from clock_pad_net_1 with a relay: flops at 417.0 ps, +17.2 ps from the mean
+
+The stage's repair on the placement estimate inserted 3,385 hold buffers and
+ended at::
+
+    worst slack max -47.39
+    worst slack min 6.96
+
+The constraint checks of the CI dry run of commit ``41a075f`` (the same RTL
+and flow) pass in both modes on the legalised global placement, the
+sign-off's early check included (``endpoints/shift`` among them).
+
+Global route
+============
+
+No overflow on any layer (27.9% of the resources used, 1,271,042 um of
+wire). The stage's repair with the 40 ps setup margin ran 3,200 iterations
+and stopped on one endpoint::
+
+    final |  0 | 2183 | 170 | 26 | 109 | +0.1% | -37.754 | -104355.0 | -38.3 | 35 | u_dispatch.held_write$_SDFF_PP0_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    final |  0 |  338 |   0 | +0.1% | 10.037 | 0.000 | g_engine[5].u_engine.count_dq[11]$_SDFFCE_PN0P_/SI
+
+A fresh global route of ``5_1_grt.odb`` in a session of its own, timed with
+the sign-off SDCs on its estimate (not a sign-off figure), reads worse than
+the stage's own estimate, with the same worst endpoint::
+
+    func   worst slack max -81.21   worst slack min -23.19   tns max -443.52
+    shift  worst slack max 749.62   worst slack min -23.19
+
+The setup paths are dispatch's head-write decision and its state and walk
+registers. On the tree stage's placement estimate the worst path starts at
+``u_dispatch.state[0]``, decodes the bucket-head read index from the state,
+selects one of 128 heads, compares it with the freed level and ends at
+``held_write``. Its launch clock arrives at 417.1 ps and its capture clock at
+338.1 ps, so 79 ps of the 1,111 ps go to skew between two dispatch flops.
+The hold misses on that estimate are scan hops inside engine 3, whose gate
+group spreads over 72.2 ps.
+
+``scripts/metrics/clock_groups.tcl`` with the SPEF of that fresh route::
+
+    clock_groups: 16331 flops, arrival min 327.7 mean 361.3 max 401.8 ps, skew 74.1 ps
+    g_engine[3].u_engine.u_clock_gate.u_cell        933   327.9   345.4   400.1   72.2
+    g_engine[5].u_engine.u_clock_gate.u_cell        933   327.7   359.3   391.4   63.8
+
+=============================  ==================  ==================
+Figure at global route         r26                 r27
+=============================  ==================  ==================
+Skew at SS                     82.3 ps             74.1 ps
+Skew at FF                     59.3 ps             63.9 ps
+Insertion at SS                322.7 to 405.0 ps   327.7 to 401.8 ps
+SRAM lead at SS                31.9 to 64.0 ps     37.0 to 71.9 ps
+Setup, stage estimate          +12.2 ps            -37.8 ps
+Hold, stage estimate           +10.1 ps            +10.0 ps
+=============================  ==================  ==================
