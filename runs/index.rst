@@ -256,11 +256,11 @@ standard-cell area without the SRAMs.
      - 17,049
      - ``r26_command_gate_rebuild.rst``
    * - r27
-     - repairs of level freeing, alias claims, aliases beyond four and NOT_FOUND, shift constraints and level table orientation; rebuild from synthesis to detailed route (figures at global route, stage estimate)
-     - -37.8
-     - -0.04
-     - +10.0
+     - repairs of level freeing, alias claims, aliases beyond four and NOT_FOUND, shift constraints and level table orientation; rebuild from synthesis to detailed route (slack from our own timing of the extracted route with the sign-off SDCs)
+     - -61.8
+     - -0.09
+     - +0.4
      - 0
-     - not yet routed at this figure; DRC not run
+     - 0 router violations; DRC not run
      - 17,393
      - ``r27_repairs_rebuild.rst``

@@ -160,6 +160,7 @@ Stage times at 8 threads, beside a CI dry run for part of the time::
     place: 439 s
     cts: 2457 s
     grt: 2912 s
+    route: 4524 s
 
 Placement repair ended at ``wns max -8.22`` (r26: -32.6 ps).
 
@@ -233,3 +234,59 @@ SRAM lead at SS                31.9 to 64.0 ps     37.0 to 71.9 ps
 Setup, stage estimate          +12.2 ps            -37.8 ps
 Hold, stage estimate           +10.1 ps            +10.0 ps
 =============================  ==================  ==================
+
+Detailed route
+==============
+
+The router converged in 69 min at 14 threads with a peak of 47.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1040603 um.
+    Total number of vias = 1538987.
+
+The routed database was extracted in a session of its own (as the ECO does,
+2 min) and timed in our own OpenSTA session with the sign-off SDCs, both
+corners loaded. These are not sign-off figures::
+
+    func   worst slack max -61.84   worst slack min 0.40   tns max -85.87
+    shift  worst slack max 762.28   worst slack min 0.40
+
+    u_dispatch.held_write$_SDFF_PP0_/D     -61.84 (VIOLATED)
+    u_dispatch.state[1]$_SDFFE_PP0P_/D      -9.07 (VIOLATED)
+    u_dispatch.free_node[199]$_SDFFE_PP1P_/D -2.36 (VIOLATED)
+
+    clkbuf_leaf_47_g_engine[5].u_engine.gated_clk/A  200.00  274.97  -74.97 (VIOLATED)
+    u_feed_in.own_word[50]$_DFF_P_/D      200.00  228.92  -28.92 (VIOLATED)
+
+28 pins are over the 200 ps slew limit, 13 of them the inputs of engine 5's
+gated-clock leaf buffers. One BUFx12 of the tree at (231, 144) um drives those
+13 leaf buffers, which lie 35 to 50 um east of it. That tree's flops spread over
+104.1 ps, so the clock check's figures on this database are worse than at
+global route::
+
+    clock_groups: 16331 flops, arrival min 307.2 mean 345.4 max 423.4 ps, skew 116.3 ps
+    g_engine[5].u_engine.u_clock_gate.u_cell        933   319.3   364.5   423.4  104.1
+
+The FF corner reads 105.5 ps of skew.
+
+=======================  =======================  =======================
+Own timing, r27          fresh global route       routed and extracted
+=======================  =======================  =======================
+Setup at SS, func        -81.2 ps                 -61.8 ps
+Hold, func and shift     -23.2 ps                 +0.4 ps
+Skew at SS, FF           74.1 ps, 63.9 ps         116.3 ps, 105.5 ps
+Insertion at SS          327.7 to 401.8 ps        307.2 to 423.4 ps
+SRAM lead at SS          37.0 to 71.9 ps          32.9 to 77.0 ps
+=======================  =======================  =======================
+
+Next
+====
+
+- The bucket-head write decision needs a register stage after the head
+  compare, or the capture flop a later clock. The ECO's setup repair did not
+  reach it at global route (3,200 iterations on that one endpoint).
+- Engine 5's gated tree needs its leaf buffers split across more drivers, in
+  the tree stage or by a clock relay in the ECO.
+- The ECO (both rounds), the finish stage, the sign-off in both modes with
+  every flop timed in shift, the own checks, B0 and the hand-off views have
+  not run on r27.

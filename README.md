@@ -9,7 +9,7 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Final database of run r12: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, pins in red on the west, east and south edges](runs/images/r12_layout.png)
+![Routed database of run r27, before the timing ECO: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r27_layout.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model, with 99% line and branch
@@ -19,9 +19,15 @@ refilling add had put an order in its tree, an alias's slot claim that put a
 bound slot back to pending, a second pending alias that its own add never
 bound, orders behind four aliases on one engine that removals and binds
 never reached, and a NOT_FOUND count that lost one of two misses in a
-cycle. The floorplan of that RTL reads 54.84%. Its layout (r27) is being
-rebuilt from synthesis. The timing ECO, the sign-off and the B0 ECO have not
-run on it, so the figures below that name earlier runs are of earlier RTL.
+cycle. The floorplan of that RTL reads 54.84%. Its layout (r27) is rebuilt
+from synthesis and routed with no violation. On the routed database with
+extracted parasitics, timed in our own OpenSTA session with the sign-off
+SDCs, setup misses by 61.8 ps at SS on dispatch's bucket-head write
+decision, hold passes by 0.4 ps, and 28 pins exceed the 200 ps slew limit,
+13 of them leaf buffers of engine 5's gated clock, whose tree also lifts the
+`clk_core` skew to 116.3 ps. The timing ECO, the sign-off and the B0 ECO
+have not run on it, so the figures below that name earlier runs are of
+earlier RTL.
 
 The last complete sign-off run, r12, reads SIGNOFF OPEN: 24 checks pass, and
 `slack`, `electrical` and `faults` are open. The last routed database through
@@ -61,13 +67,13 @@ Every open item stands in `signoff/pending` with its figure.
 | Coverage | 90% of lines and branches | 99.4% lines, 99.1% branches | signoff `coverage`, RTL of r27 (commit 40947cc) | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, RTL of r27 (commit 40947cc) | met; survivors 19 and 91 as in r14, and 26, which the r27 record shows to change no output |
 | Cells | planned 137,000, at most 205,500 | 114,617 after synthesis, 103,110 without buffers and ties | signoff `size`, r12 netlist (commit 2c2cab8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Setup at SS, 1.111 ns | slack at least 0 | -4.9 ps, 3 endpoints, TNS -9.4 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift timed on the ungated flops only (see above); the second ECO round on that route, timed by our own OpenSTA session with the sign-off SDC: +3.2 ps; r27 at global route (not routed or extracted): -37.8 ps on the stage's estimate at u_dispatch.held_write | signoff `slack` run on its own, r25 (commit a2d268e); second round, r25 record (commit be7fd39) | open |
+| Setup at SS, 1.111 ns | slack at least 0 | -4.9 ps, 3 endpoints, TNS -9.4 ps (func; u_feed_in message register to u_dispatch.walk_purpose); shift timed on the ungated flops only (see above); the second ECO round on that route, timed by our own OpenSTA session with the sign-off SDC: +3.2 ps; r27 routed and extracted, own timing: -61.8 ps at u_dispatch.held_write (-37.8 ps on the global-route stage's estimate) | signoff `slack` run on its own, r25 (commit a2d268e); second round, r25 record (commit be7fd39) | open |
 | Hold at SS and FF | slack at least 0 | passes at SS; -7.8 ps at FF on 2 endpoints and -0.7 ps at TT on 1, func and shift (shift on the ungated flops only), register-port scan hops under a clk_reg port that had no tree; the second ECO round, own timing: +10.1 ps at FF | signoff `slack` run on its own, r25 (commit a2d268e) | open |
-| Max transition | 200 ps | 244.1 ps, 1 pin over (place27415/A) at SS, TT and FF; none after the second ECO round with its relay buffer (own timing) | signoff `electrical` run on its own, r25 (commit a2d268e) | open |
+| Max transition | 200 ps | 244.1 ps, 1 pin over (place27415/A) at SS, TT and FF; none after the second ECO round with its relay buffer (own timing); r27 routed, before the ECO, own timing: 28 pins, worst 275.0 ps at leaf buffers of engine 5's gated clock | signoff `electrical` run on its own, r25 (commit a2d268e); r27 record | open |
 | Outline, 3:2 at 54% | fixed at RTL freeze | 288.36 x 192.24 um, 54.84% at the floorplan, 58.0% final (r25, RTL of r14) | own check, r27 floorplan (commit 9df778f) | met at the floorplan of the present RTL |
 | SLVT share of cells | at most 32% | 4.66% | own check, r25 (commit a2d268e) | met |
 | Hold buffers | under 8% of cell area | 1.79% (4,225 buffers) | own check, r25 (commit a2d268e) | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | final database of r25: 130.4 ps, 314.7 to 445.1 ps, 14.7 to 77.2 ps (FF: 108.8 ps skew); r27 at global route (not a sign-off database): 74.1 ps, 327.7 to 401.8 ps, 37.0 to 71.9 ps (FF: 63.9 ps); r26 there: 82.3 ps; r12: 128.1 ps, 488.1 ps, 41.9 to 103.5 ps | own check, r25 (commit a2d268e); `clock_groups.tcl` on r27's global route (commit 9df778f) | open (insertion met on r25) |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | final database of r25: 130.4 ps, 314.7 to 445.1 ps, 14.7 to 77.2 ps (FF: 108.8 ps skew); r27 routed and extracted, own timing (not a sign-off database): 116.3 ps, 307.2 to 423.4 ps, 32.9 to 77.0 ps (FF: 105.5 ps), engine 5's gated tree spread over 104.1 ps; r27 at global route: 74.1 ps; r12: 128.1 ps, 488.1 ps, 41.9 to 103.5 ps | own check, r25 (commit a2d268e); `clock_groups.tcl` on r27's global and detailed route (commit 9df778f) | open (insertion met on r25) |
 | Scan chains | 16, balanced, shift through all | 15 x 1,088 to 1,089 and 1 x 58 (16,386 flops) after global placement; the shift simulation passed on r11's final netlist and has not run on r27 | chains: r27 global placement (commit 9df778f); shift: own check, r11 (commit 4e77dae) | chains met; shift not run on the present RTL |
 | Four-state reset simulation | no unknown control output | passes | own check, RTL of r27 (commit 40947cc) | met |
 | Gate-level bench, random and all-ones starts | all pass | 20 of 20 on the synthesised and final netlists | signoff `gatesim`, r11 (commit 4e77dae) | met |
