@@ -104,15 +104,13 @@ the four-state reset simulation and the unit testbenches under Verilator
 (`tb/unit/run.sh`, about three minutes on three threads). Each branch keeps
 its log in `build/checks/`, a failed branch fails the run, and the run ends
 with a table of branch and step times. The total is the flow branch's time.
-In a dry run of commit f4ba67f with an empty HOME, on a machine shared with a
-global route, it took 4,450 s (synthesis 906 s, floorplan 217 s, global
-placement 1,899 s, placement 1,138 s, the floorplan check 38 s and `--early`
-252 s), while the other branches ended within 10 minutes (mutants 542 s, unit
-testbenches 341 s). The placement stage's timing repair (1,138 s there) has
-since left CI, because it changes no keep-out, pin or chain that the checks
-judge, which brings the flow branch near 56 minutes. Global placement is most
-of what remains, since its routability mode estimates the routing twelve
-times on 115,000 cells. CI calls it from `.ci/run`.
+In a dry run of commit 41a075f with an empty HOME, on a machine shared with
+the tree stage of a layout run, it took 1,546 s (synthesis 479 s, floorplan
+118 s, global placement 781 s, legalisation 27 s, the floorplan check 19 s
+and `--early` 122 s), while the other branches ended within 9 minutes
+(mutants 508 s, unit testbenches 194 s). That is over the 20-minute aim.
+Global placement is most of it, since its routability mode estimates the
+routing twelve times on 118,000 cells. CI calls it from `.ci/run`.
 
 `make signoff` rebuilds everything from the sources and runs the full
 sign-off: the flow to GDS, `signoff run signoff/qrt.toml` (every check, both
