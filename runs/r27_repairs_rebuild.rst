@@ -279,14 +279,28 @@ Insertion at SS          327.7 to 401.8 ps        307.2 to 423.4 ps
 SRAM lead at SS          37.0 to 71.9 ps          32.9 to 77.0 ps
 =======================  =======================  =======================
 
+The ECO's repair step alone, run on this routed database and its SPEF as a
+trial (its output not routed, and the ECO stage not marked done), changed
+1,196 cells. Its grouped clock-pin step put one buffer in front of the 13 leaf
+buffers of engine 5's gated clock, and on its own estimate it left::
+
+    ECO: 13 clock pins of clknet_3_5__leaf_g_engine\[5\].u_engine.gated_clk get BUFx12_ASAP7_75t_L at 252.57015384615386 140.4
+    final |  0 | 235 | 35 | 6 | 41 | +0.0% | -27.261 | -104026.5 | -27.3 | 6 | u_dispatch.held_write$_SDFF_PP0_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -27.26
+    worst slack min 15.01
+    max slew violations: 0
+
 Next
 ====
 
 - The bucket-head write decision needs a register stage after the head
-  compare, or the capture flop a later clock. The ECO's setup repair did not
-  reach it at global route (3,200 iterations on that one endpoint).
-- Engine 5's gated tree needs its leaf buffers split across more drivers, in
-  the tree stage or by a clock relay in the ECO.
+  compare, or the capture flop a later clock. Neither the global-route
+  repair (3,200 iterations on that one endpoint) nor the ECO's repair
+  (-27.3 ps on its estimate) closes it.
+- Engine 5's gated tree: the ECO's grouped clock-pin step buffers the 13
+  leaf buffers, and whether that also brings the skew back under 80 ps is
+  to be seen on the ECO's route.
 - The ECO (both rounds), the finish stage, the sign-off in both modes with
   every flop timed in shift, the own checks, B0 and the hand-off views have
   not run on r27.
