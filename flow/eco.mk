@@ -24,3 +24,7 @@ ECO2_SLEW_MARGIN ?= 10
 # A clock gate whose flops arrive on average this much (ps) before the
 # ungated flops gets a delay buffer at its clock pin.
 export GATE_EARLY_LIMIT = 20
+
+# A flop that misses setup by more than this (ps) on the extracted wires gets
+# a later clock where its outputs and its hold allow.
+export ECO_LATE_CAPTURE_MISS = 20

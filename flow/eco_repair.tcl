@@ -274,6 +274,83 @@ for {set step 0} {$step < 3} {incr step} {
   lappend clock_leaf_nets {*}$delayed
   estimate_edited $spef $clock_leaf_nets
 }
+
+# Capture clocks of flops that miss setup
+# A flop that misses setup by more than ECO_LATE_CAPTURE_MISS gets buffers of
+# the tree's type in front of its clock pin, one at a time, where its output
+# paths and its input hold have room. The delay stays within the latest
+# clk_core flop arrival, so skew and insertion do not grow. On r27's route,
+# u_dispatch.held_write missed by 61.8 ps behind 1,005 ps of logic from
+# dispatch's state, with 430 ps to spare on its outputs and 108.7 ps of hold.
+proc cell_pin {cell pin_name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $pin_name} { return $pin }
+  }
+  utl::error FLW 938 "[get_full_name $cell] has no pin $pin_name."
+}
+
+# Arrivals beyond one period, as at gated flops on an untimed tree, are no
+# clock arrival and are skipped.
+set period [get_property [get_clocks clk_core] period]
+set latest_arrival 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![flop_master [$inst getMaster]] || [clock_domain $inst] ne "clk_core"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival < $period && $arrival > $latest_arrival} {
+    set latest_arrival $arrival
+  }
+}
+
+# Path ends are read out before any other timing query, which frees them
+set late_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {-$::env(ECO_LATE_CAPTURE_MISS)}]] {
+  lappend late_ends [get_property $path endpoint] [get_property $path slack]
+}
+set capture_flops {}
+foreach {pin slack} $late_ends {
+  if {[get_property $pin lib_pin_name] ne "D"} continue
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![flop_master [$inst getMaster]] || [clock_domain $inst] ne "clk_core"} continue
+  dict set capture_flops [$inst getName] [list $inst $cell $pin $slack]
+}
+
+dict for {name entry} $capture_flops {
+  lassign $entry inst cell data_pin slack
+  set clock_pin [cell_pin $cell CLK]
+  set start_arrival [get_property $clock_pin arrival_max_rise]
+  set output_room [expr {[get_property [cell_pin $cell QN] slack_max] - $::env(ECO_SETUP_MARGIN)}]
+  set hold_room [expr {[get_property $data_pin slack_min] - $::env(ECO_HOLD_MARGIN)}]
+  set allowed [tcl::mathfunc::min [expr {$latest_arrival - $start_arrival}] $output_room $hold_room]
+  set needed [expr {$::env(ECO_SETUP_MARGIN) - $slack}]
+  puts [format "ECO: %s misses setup by %.1f ps, clock delay allowed %.1f ps (arrival %.1f of %.1f, outputs %.1f, hold %.1f)" \
+    $name [expr {-$slack}] $allowed $start_arrival $latest_arrival $output_room $hold_room]
+
+  # Each buffer's own delay is measured before the next, assumed 25 ps for the first
+  set added 0.0
+  set step 25.0
+  set dbu [$block getDbUnitsPerMicron]
+  for {set count 0} {$count < 8 && $added < $needed && $added + $step <= $allowed} {incr count} {
+    set clock_iterm [$inst findITerm CLK]
+    set leaf_net [[$clock_iterm getNet] getName]
+    lassign [$clock_iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_master -net $leaf_net -load_pins [list [get_full_name $clock_pin]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_capture_delay_$clock_buffers -net_name ${prefix}_capture_delay_net_$clock_buffers
+    incr clock_buffers
+    set new_net [[$clock_iterm getNet] getName]
+    lappend clock_leaf_nets $leaf_net $new_net
+    est::estimate_parasitic_net [get_nets $leaf_net]
+    est::estimate_parasitic_net [get_nets $new_net]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set step [expr {$arrival - $start_arrival - $added}]
+    set added [expr {$arrival - $start_arrival}]
+  }
+  puts [format "ECO: %s gets %d %s in front of its clock pin, %.1f ps later" $name $count $clock_master $added]
+}
+
 report_state "before repair: extracted wires over the route estimate"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
