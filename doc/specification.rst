@@ -1063,6 +1063,17 @@ global-route parasitics, with only the tap nets routed again in each round.
 The SDC is then read again, so that port budgets count from the built tree,
 and setup and hold are repaired on the same global route.
 
+The timing ECO on the routed database makes three kinds of clock change, all
+with buffers of the tree's type. Clock pins over the slew limit on one net
+share a buffer halfway along their wire. A gate whose flops arrive more than
+20 ps ahead of the ungated mean gets a buffer in front of its clock pin. A
+flop that misses setup by more than 20 ps gets one or more buffers in front of
+its own clock pin, as far as its output paths and its input hold allow, and
+never later than the latest ``clk_core`` flop. On run r28 this delays
+``u_dispatch.held_write`` by 49.4 ps. That flop captures the bucket-head write
+decision, which takes 1,005 ps of logic from dispatch's state, while its
+outputs have 400 ps to spare.
+
 The project's own clock check holds the tree to these figures, measured on the
 routed database with extracted parasitics, one corner at a time.
 
