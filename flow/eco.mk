@@ -28,3 +28,8 @@ export GATE_EARLY_LIMIT = 20
 # A flop that misses setup by more than this (ps) on the extracted wires gets
 # a later clock where its outputs and its hold allow.
 export ECO_LATE_CAPTURE_MISS = 20
+
+# Flop clock pins over this slew (ps) at SS get a buffer of the tree's type.
+# The sign-off holds them to 60 ps at TT, which these leaves reach at about
+# 64 ps at SS.
+export ECO_CLOCK_PIN_SLEW = 60

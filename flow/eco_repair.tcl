@@ -158,6 +158,20 @@ foreach pin_name [slew_violators] {
   if {[$net getSigType] ne "CLOCK"} continue
   dict lappend late_pins [$net getName] $iterm
 }
+
+# Flop clock pins over the sign-off's clock-pin slew join their net's group
+# too. On r28 the clock check held 17 command-register pins to 60 ps at TT,
+# up to 110.4 ps there and 117.0 ps at SS, all well under the 200 ps limit.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_PIN_SLEW)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![flop_master [[$iterm getInst] getMaster]]} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[dict exists $late_pins [$net getName]] && $iterm in [dict get $late_pins [$net getName]]} continue
+  dict lappend late_pins [$net getName] $iterm
+}
+
 dict for {net_name iterms} $late_pins {
   set net [$block findNet $net_name]
   set driver ""
