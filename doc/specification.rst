@@ -1064,8 +1064,10 @@ The SDC is then read again, so that port budgets count from the built tree,
 and setup and hold are repaired on the same global route.
 
 The timing ECO on the routed database makes three kinds of clock change, all
-with buffers of the tree's type. Clock pins over the slew limit on one net
-share a buffer halfway along their wire. A gate whose flops arrive more than
+with buffers of the tree's type. Clock pins over the slew limit on one net,
+and flop clock pins over 60 ps at SS, share a buffer halfway along their wire.
+The sign-off holds flop clock pins to 60 ps at TT, which these leaves reach at
+about 64 ps at SS. A gate whose flops arrive more than
 20 ps ahead of the ungated mean gets a buffer in front of its clock pin. A
 flop that misses setup by more than 20 ps gets one or more buffers in front of
 its own clock pin, as far as its output paths and its input hold allow, and

@@ -264,3 +264,12 @@ standard-cell area without the SRAMs.
      - 0 router violations; DRC not run
      - 17,393
      - ``r27_repairs_rebuild.rst``
+   * - r28
+     - timing ECO of r27's route (two rounds, a later clock for flops that miss setup) and finish; whole sign-off run
+     - -14.9
+     - -0.02
+     - +10.3 (FF)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 17,501
+     - ``r28_eco_signoff.rst``

@@ -85,9 +85,11 @@ Sign-off
 ========
 
 ``signoff run signoff/qrt.toml --only slack,electrical,clocks`` (853 s,
-``-j 6``), then the whole run with ``--record`` (``-j 8``). Both modes are
-timed with every flop clocked, since the shift constraints now hold
-``scan_en`` at the scan flops::
+``-j 6``) ran beside the whole run with ``--record`` (``-j 8``), each with its
+own output folder. Both modes are timed with every flop clocked, since the
+shift constraints now hold ``scan_en`` at the scan flops. The ``electrical``
+failure is the pending row of commit ``98b3531``, which this record's commit
+removes::
 
     OPEN  slack        35 of 36 items passed
             fail setup/func/SS: -0.014862 ns (at least 0), u_dispatch.state[0]$_SDFFE_PP0P_/QN to u_dispatch.held_write$_SDFF_PP0_/D; 2 of 34152 endpoints miss, by 0.0166 ns in all
@@ -98,6 +100,22 @@ timed with every flop clocked, since the shift constraints now hold
             fail slew/shift/TT: 110.44 ps (at most 60), g_engine[3].u_engine.command_scr[43]$_DFF_P_/CLK; 17 of 16391 pins over
     FAIL  rtl          5 of 6 items passed
             fail registers: 9 of 17171 registers' next states differ from the RTL: u_own_table.mirror_level[1][0], u_own_table.mirror_level[1][1], u_own_table.mirror_level[1][2], u_own_table.mirror_level[1][3], u_own_table.mirror_level[1][4] and 4 more
+
+The whole run took 65 min and ended::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  faults       5 of 7 items passed
+            error metrics_utilization: the command fails without the fault
+            error metrics_clock: the command fails without the fault
+    SIGNOFF FAIL qrt (not signed off): 23 passed; failed: rtl, clocks, electrical; open: slack, faults; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+IR drop is 2.45% on VDD and 2.70% on VSS, and the route has 0 opens, shorts
+or violations on 127,138 signal nets. ``runs/signoff.csv`` now holds this
+run's figures.
 
 Worst slack of each mode and corner, from the check's reports (ps):
 
@@ -134,8 +152,8 @@ the item is listed as open and not as a fault of the command.
 Own checks
 ==========
 
-On the final database (``make metrics``, ``make scan-shift``,
-``make b0-forecast``)::
+On the final database, beside the sign-off run (``make metrics``,
+``make scan-shift``, ``make b0-forecast``)::
 
     utilization FAIL 2_floorplan.odb 55.32%, aspect 1.5000 (limits 54 +/- 1%, 3:2 within 1%)
     utilization PASS 6_final.odb 58.07%, aspect 1.5000 (reported, no limit)
@@ -191,5 +209,12 @@ Next
   select take 410 ps of the path, clock to output included. A head index
   registered one cycle early would leave only the fanout there, but that
   needs a rebuild.
-- The clock-pin step of the ECO should also look for clock pins over the
-  sign-off's 60 ps at TT, about 64 ps at SS on these leaves.
+- The ECO's clock-pin step now also takes flop clock pins over 60 ps at SS
+  (commit ``1ba2e44``), since the sign-off's 60 ps at TT is about 64 ps at SS
+  on these leaves. On this final database that selects 25 pins on five
+  command-clock leaf nets. It has not run in the ECO yet.
+- The ``rtl`` item needs a proof of our own on the mirror registers, or a
+  synthesis that keeps one register name for each slot, which takes a
+  rebuild.
+- The floorplan utilization needs about 171 um2 less cell area at the
+  floorplan, which also takes a rebuild.
