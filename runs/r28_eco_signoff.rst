@@ -145,9 +145,19 @@ name. Synthesis mapped the own table's 64 x 8 mirror of levels into two
 ``mirror_level[SLOT][BIT]``. The eight registers reported as differing are
 ``mirror_level[1][0]`` to ``[1][7]``, the eight reported without a partner
 are ``mirror_level[0][8]`` to ``[0][15]``, and ``slot_set[1]`` reads them.
-The names of the second word's first byte are the RTL's names of slot 1. We
-have not yet shown whether the netlist is right and the pairing wrong, so
-the item is listed as open and not as a fault of the command.
+The names of the second word's first byte are the RTL's names of slot 1.
+Yosys, run on the same RTL with ``synth -flatten -run begin:fine``, logs the
+widening::
+
+    Widening base width of memory u_own_table.mirror_level in module qrt by factor 32.
+
+A widened word holds 32 consecutive slots, so the netlist's
+``mirror_level[0][8]`` to ``[0][15]`` are slot 1 and its ``mirror_level[1][0]``
+to ``[1][7]`` are slot 32. The check paired the latter with the RTL's slot 1
+by name, and the item is listed as a fault of the command. No own check
+stands in for it yet. A synthesis that keeps one word a slot
+(``memory_share -nowiden``) would give names that agree, and takes a
+rebuild.
 
 Own checks
 ==========
@@ -198,8 +208,8 @@ What was not checked
 - B0 and the hand-off views have not run on this database.
 - The cause of the first round's gap between estimate and route was not
   traced.
-- The ``rtl`` check's pairing of the mirror registers has not been decided by
-  a proof of our own.
+- No own check shows the mirror registers of the final netlist equal to the
+  RTL's. The gate-level bench passes on that netlist.
 
 Next
 ====
@@ -213,8 +223,7 @@ Next
   (commit ``1ba2e44``), since the sign-off's 60 ps at TT is about 64 ps at SS
   on these leaves. On this final database that selects 25 pins on five
   command-clock leaf nets. It has not run in the ECO yet.
-- The ``rtl`` item needs a proof of our own on the mirror registers, or a
-  synthesis that keeps one register name for each slot, which takes a
-  rebuild.
+- Synthesis with ``memory_share -nowiden`` for the own table's mirrors, so
+  that the ``rtl`` check pairs each slot with its own registers.
 - The floorplan utilization needs about 171 um2 less cell area at the
   floorplan, which also takes a rebuild.

@@ -33,9 +33,11 @@ routing, DRC, LVS and IR drop. What is open:
 * `clocks`: 17 command-register clock pins of engines 3 and 5 are over the
   60 ps clock-pin slew that the check allows at TT (worst 110.4 ps).
 * `rtl`: 9 registers of the own table's level mirror differ from the RTL as
-  the check pairs them. Synthesis packed the 64 x 8 mirror into two 256-bit
-  words whose names overlap the RTL's, and whether the pairing or the netlist
-  is wrong is not yet decided. The bench passes on the same netlist.
+  the check pairs them. Synthesis widened the 64 x 8 mirror by 32 into two
+  256-bit words, so the netlist's `mirror_level[1][0]` to `[1][7]` hold slot
+  32, and the check pairs them by name with the RTL's slot 1. The row is
+  listed as a fault of the command (`tool:`). No own check stands in yet, and
+  the bench passes on the same netlist.
 * `electrical` failed only on a pending row that no longer matched a miss.
   No pin is over the 200 ps slew limit, and the row is removed.
 * `faults`: two planted faults cannot be judged while the own utilization
@@ -81,7 +83,7 @@ and the hand-off views have not run on r28. Every open item stands in
 | Four-state reset simulation | no unknown control output | passes | own check, RTL of r27 (commit 40947cc) | met |
 | Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r28 (commit 98b3531) | met |
 | Equivalence, structure, crossings | pass | pass | signoff, r28 (commit 98b3531) | met |
-| Netlist against RTL | proved equal | 9 of 17,171 registers differ as the check pairs them (u_own_table.mirror_level[1][0] to [1][7], slot_set[1]), 8 without a partner (mirror_level[0][8] to [0][15]); r11 was equal | signoff `rtl`, r28 (commit 98b3531) | open: the pairing of the packed mirror is not yet decided |
+| Netlist against RTL | proved equal | 9 of 17,171 registers differ as the check pairs them (u_own_table.mirror_level[1][0] to [1][7], slot_set[1]), 8 without a partner (mirror_level[0][8] to [0][15]); r11 was equal | signoff `rtl`, r28 (commit 98b3531) | open (`tool:`): the check pairs the widened mirror's words with the RTL's slots by name |
 | Static IR drop per rail | at most 3% | 2.45% VDD, 2.70% VSS | signoff `ir`, r28 (commit 98b3531) | met |
 | Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 127,138 signal nets; DRC and LVS pass | signoff, r28 (commit 98b3531) | met |
 | B0 forecast | well inside 6% of cells | 0.01% of cells at SS and at FF (0 endpoints under 10 ps of hold, 17 and 7 data nets over 140 ps); r25: about 0.03% | own script, r28 (commit 98b3531) | recorded |
