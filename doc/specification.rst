@@ -1114,7 +1114,9 @@ overwrites a newer state of the slot, and an add waits for a queued or running
 add of the same S[27:0]. The add of a pending ID binds its slot whatever other
 pending aliases exist. Removals and binds try up to eight candidates through
 the overflow register. Dispatch counts both misses that it can see in one
-cycle. These changes add 0.07 points at the floorplan (54.8%).
+cycle. With these changes the floorplan is filled to 55.3% with the tap cells
+counted (54.8% without them), 0.6 points more than before and over the 55%
+that the outline target allows (run r28).
 
 The outline was then computed from the frozen netlist. Synthesis gives
 14,321 um2 of cells, scan flops add 1,190 um2 and the twelve macros take

@@ -102,6 +102,11 @@ Unit benches (Verilator)    10 of 10            10 of 10
 Floorplan utilization       54.73%              54.84%
 ==========================  ==================  ==================
 
+The two utilization figures are not of one measure. The r26 figure is the
+utilization check's, which counts the tap cells, and the r27 figure is the
+floorplan stage's, which does not. The utilization check reads 55.32% on
+r27's floorplan (r28 record).
+
 The mutant draw follows the RTL text and changed with it. Survivors are 19
 and 91 (known since r14) and 26, in engine 2, which makes S_ADD_TAIL take
 S_CHECK's branch of the ``rank_active`` logic. That branch only ever sets
