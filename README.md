@@ -109,11 +109,12 @@ the four-state reset simulation and the unit testbenches under Verilator
 (`tb/unit/run.sh`, about three minutes on three threads). Each branch keeps
 its log in `build/checks/`, a failed branch fails the run, and the run ends
 with a table of branch and step times. The total is the flow branch's time.
-In a dry run of commit 41a075f with an empty HOME, on a machine shared with
-the tree stage of a layout run, it took 1,546 s (synthesis 479 s, floorplan
-118 s, global placement 781 s, legalisation 27 s, the floorplan check 19 s
-and `--early` 122 s), while the other branches ended within 9 minutes
-(mutants 508 s, unit testbenches 194 s). That is over the 20-minute aim.
+In a dry run of commit c7d3c0b with an empty HOME, on a machine shared with
+the sign-off run and the B0 repair of r28, it took 1,757 s (synthesis 485 s,
+floorplan 144 s, global placement 921 s, legalisation 32 s, the floorplan
+check 19 s and `--early` 156 s), while the other branches ended within 7
+minutes (mutants 396 s, unit testbenches 161 s). That is over the 20-minute
+aim.
 Global placement is most of it, since its routability mode estimates the
 routing twelve times on 118,000 cells. CI calls it from `.ci/run`.
 
