@@ -126,8 +126,3 @@ command = "make metrics-hold METRICS_FINAL=build/flow/b0/results/asap7/qrt/base/
 says = "hold_buffers FAIL"
 needs = ["$b0/6_final.odb"]
 
-# Every notice carries a map clear, so the level-empty test of a notice's first step is never reached
-[[coverage.exclude]]
-module = "qrt_dispatch"
-text = ["end else if (sel_level_empty && !sel_in_use) begin"]
-reason = "every engine notice has map_clear tied high and every own-table notice is a map clear, so notice_state always takes S_CLEAR and this else-if is never evaluated; an empty level is freed from S_CLEAR after the clear"
