@@ -202,10 +202,81 @@ Insertion at SS                 307.2 to 423.4 ps     308.3 to 392.6 ps
 SRAM lead at SS                 32.9 to 77.0 ps       31.8 to 75.1 ps
 ==============================  ====================  ====================
 
+B0 on the final database
+========================
+
+``make b0`` ran the B0 repair on r28's final database with the B0
+constraints (597 s), the route of its changes (3,284 s) and the finish stage
+(818 s)::
+
+    === A0 database, extracted, B0 constraints
+    worst slack max -14.86
+    worst slack min 5.30
+    max slew violations: 90 (25 on clock nets, 65 on data nets)
+    B0: 2197 clock, port and clock gate enable nets and 1748 clock tree cells frozen
+    === after repair, changed nets estimated
+    worst slack max 14.17
+    worst slack min 5.30
+    max slew violations: 34 (25 on clock nets, 9 on data nets)
+    B0: 1038 cells added or resized, 1833 nets with new guides
+    ECO route: 126132 nets keep their wires, 1987 nets are routed from their guides (0 clock nets that the repair changed)
+
+The router converged in 45 min with 0 violations and a 47.7 GB peak. The 25
+clock-net pins are the ones that the B0 SDC's 140 ps limit reaches on the
+frozen tree (``qrt_b0:electrical:slew/*`` in ``signoff/pending``).
+
+The B0 own checks (``make b0-metrics``)::
+
+    b0_changes PASS cells 0.82% (1038 of 126718 standard cells: 981 added, 0 removed, 57 resized, 0 moved; limit 6%)
+    b0_changes PASS srams 0 moved or changed
+    b0_changes PASS clock_cells 0 of 1748 added, removed, resized or moved
+    b0_changes FAIL clock_nets 36 of 1750 with other pins or wires (clknet_leaf_266_clk_core, clknet_leaf_304_clk_core, clknet_leaf_409_clk_core)
+    b0_changes PASS grid 0 supply shapes added, removed or changed, of 290149
+    b0_slew FAIL data func slow: 15 of 442186 pins over 140 ps, worst 167.7 ps at scan_out[5]
+    b0_slew PASS data func fast: 0 of 442186 pins over 140 ps, worst 135.8 ps at _137040_/A1
+    b0_slew PASS clock func slow: 0 of 21092 pins over 200 ps, worst 150.7 ps at clkbuf_leaf_45_g_engine[5].u_engine.gated_clk/A
+    slvt PASS 6_final.odb 3.38% (4317 of 127699 cells, limit 32%)
+    hold_buffers PASS 6_final.odb 1.83% (4368 buffers, 318.4 of 17382.4 um2, limit under 8%)
+
+``make b0-signoff`` (``-j 10``) had not ended when this record was
+written, with routing, goals and faults still to run. Its first run had been
+stopped by mistake together with an aborted ``make handoff`` in the same
+process group, and it was started again at once. The checks that had
+ended::
+
+    FAIL  coverage     3 of 4 items passed
+            fail exclude/qrt_dispatch/end_else_if_(sel_level_empty_&&_!sel_in_use)_begin: this exclusion matches 0 points
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 44 pins over; worst scan_out[5] 0.1982 ns (at most 0.14), scan_out[4] 0.1683 ns (at most 0.14) [open: tool: ...]
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.026251 ns (at least 0), u_dispatch.state[0]$_SDFFE_PP0P_/QN to u_dispatch.held_write$_SDFF_PP0_/D; 3 of 34152 endpoints miss, by 0.0341 ns in all
+    FAIL  rtl          5 of 6 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 110.98 ps (at most 60), g_engine[3].u_engine.command_scr[43]$_DFF_P_/CLK; 18 of 16391 pins over
+
+Size, bench, design, structure, placement, equiv, frozen, grid, gatesim,
+mutants, power, lvs, drc, ir, macros, parasitics, corners, crossings,
+exceptions, constrained and sdc passed. The coverage failure is an exclusion
+that the A0 configuration had dropped with the r27 level repair and the B0
+configuration still held; it is removed. Hold passes in every mode and corner
+with B0's 10 ps uncertainty (+5.2 ps at FF). The B0 repair estimated +14.2 ps
+of setup, but held_write reads -26.3 ps, 11.4 ps worse than in A0, and two
+more endpoints miss by 4.8 and 3.1 ps.
+
+``make handoff`` then wrote the views of both revisions. The Liberty views
+come from each revision's functional SDC, and ``scan_en`` has no timing arc
+in ``qrt_slow.lib`` or ``qrt_fast.lib`` of either revision. An earlier ``make handoff``
+with ``NUM_CORES=4`` on the command line started synthesis again, because the
+synthesis stage counts the thread count among its inputs. It was stopped
+within a minute, when it had rewritten only the canonical RTLIL, and the
+synthesis stamp was
+written back with the hash of its own inputs, which the floorplan stamp
+confirmed.
+
 What was not checked
 ====================
 
-- B0 and the hand-off views have not run on this database.
+- The B0 sign-off's routing, goals and faults checks had not ended.
 - The cause of the first round's gap between estimate and route was not
   traced.
 - No own check shows the mirror registers of the final netlist equal to the

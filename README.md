@@ -54,12 +54,16 @@ test enable is a constant 1, and the flow's constraint checks fail on an
 unconstrained shift endpoint. Sign-off runs up to r25 timed shift on the
 ungated flops only.
 
-The B0 stage has run end to end on r12's database (r21): 0.85% of cells
-changed and the route is clean, but the router moved the wires of 52 clock
-nets and 37 data pins stayed over B0's 140 ps. Its repair alone on r25, with
-the relay step, changed 0.7% of cells and left one port net over 140 ps. B0
-and the hand-off views have not run on r28. Every open item stands in
-`signoff/pending` with its figure.
+The B0 ECO ran on r28's final database. It changed 0.82% of the cells, the
+route is clean, and SRAMs, clock cells and the grid are unchanged, but 36
+clock nets came out with other wires than in A0 and 15 data pins stay over
+B0's 140 ps at SS, the worst at port `scan_out[5]` (167.7 ps). Its sign-off
+reads setup -26.3 ps at SS on 3 endpoints, the same bucket-head decision
+first, and hold +5.2 ps at FF with B0's 10 ps uncertainty (the run's routing,
+goals and faults checks had not ended). `make handoff`
+wrote the views of both revisions from r28, the Liberty views from each
+revision's functional SDC, so `scan_en` has no timing arc in them. Every open
+item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -88,7 +92,7 @@ and the hand-off views have not run on r28. Every open item stands in
 | Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 127,138 signal nets; DRC and LVS pass | signoff, r28 (commit 98b3531) | met |
 | B0 forecast | well inside 6% of cells | 0.01% of cells at SS and at FF (0 endpoints under 10 ps of hold, 17 and 7 data nets over 140 ps); r25: about 0.03% | own script, r28 (commit 98b3531) | recorded |
 | A0 timing ECO on the routed database | every miss repaired | r28: first round 1,150 cells (a later clock for held_write, 632 hold buffers), estimate +2.2 ps, routed -77.5 ps; second round 68 cells (seven more later clocks), estimate +10.7 ps; routers 34 and 28 min, 0 violations, 47.8 GB peak; the sign-off figures above | `make finish`, r28 (commit 98b3531) | open: setup -14.9 ps |
-| B0 ECO | pass, at most 6% of cells changed | trial on r12, repaired, routed and finished: 1,112 cells changed (0.85%), route clean, 52 clock nets' wires moved by the router, 37 data pins over 140 ps at SS; repair alone on r25: 910 cells (0.7%), one data pin left (port scan_out[4], 164.8 ps) | r19 (commit 0decab8), r21 (commit 71760d2), r25 (commit 880804d) | open |
+| B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%: 981 added, 57 resized), route clean (45 min), SRAMs, clock cells and grid unchanged; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS (worst port scan_out[5], 167.7 ps); sign-off setup -26.3 ps at SS on 3 endpoints, hold +5.2 ps at FF; SLVT 3.38%, hold buffers 1.83% | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open |
 
 The runs are described in `runs/`. Sign-off figures come from
 `signoff run signoff/qrt.toml` on the final database with extracted parasitics,
