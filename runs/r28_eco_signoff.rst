@@ -238,11 +238,16 @@ The B0 own checks (``make b0-metrics``)::
     slvt PASS 6_final.odb 3.38% (4317 of 127699 cells, limit 32%)
     hold_buffers PASS 6_final.odb 1.83% (4368 buffers, 318.4 of 17382.4 um2, limit under 8%)
 
-``make b0-signoff`` (``-j 10``) had not ended when this record was
-written, with routing, goals and faults still to run. Its first run had been
+``make b0-signoff`` (``-j 10``) ended in 70 min::
+
+    SIGNOFF FAIL qrt_b0 (not signed off): 23 passed; failed: coverage, rtl, slack, clocks, faults, record; open: electrical; not applicable: lock, antenna, rebuilt, levels
+
+``faults`` could not judge ``b0_changes_frozen`` while the B0 change check
+fails on the clean database, and ``record`` found no ``qrt_b0`` row in
+``runs/signoff.csv``, since the run was not made with ``--record``. Its first
+run had been
 stopped by mistake together with an aborted ``make handoff`` in the same
-process group, and it was started again at once. The checks that had
-ended::
+process group, and it was started again at once. Its failures::
 
     FAIL  coverage     3 of 4 items passed
             fail exclude/qrt_dispatch/end_else_if_(sel_level_empty_&&_!sel_in_use)_begin: this exclusion matches 0 points
@@ -256,7 +261,7 @@ ended::
 
 Size, bench, design, structure, placement, equiv, frozen, grid, gatesim,
 mutants, power, lvs, drc, ir, macros, parasitics, corners, crossings,
-exceptions, constrained and sdc passed. The coverage failure is an exclusion
+exceptions, constrained, sdc, routing and goals passed. The coverage failure is an exclusion
 that the A0 configuration had dropped with the r27 level repair and the B0
 configuration still held; it is removed. Hold passes in every mode and corner
 with B0's 10 ps uncertainty (+5.2 ps at FF). The B0 repair estimated +14.2 ps
@@ -276,7 +281,7 @@ confirmed.
 What was not checked
 ====================
 
-- The B0 sign-off's routing, goals and faults checks had not ended.
+- The B0 sign-off was not run with ``--record``.
 - The cause of the first round's gap between estimate and route was not
   traced.
 - No own check shows the mirror registers of the final netlist equal to the

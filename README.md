@@ -59,8 +59,8 @@ route is clean, and SRAMs, clock cells and the grid are unchanged, but 36
 clock nets came out with other wires than in A0 and 15 data pins stay over
 B0's 140 ps at SS, the worst at port `scan_out[5]` (167.7 ps). Its sign-off
 reads setup -26.3 ps at SS on 3 endpoints, the same bucket-head decision
-first, and hold +5.2 ps at FF with B0's 10 ps uncertainty (the run's routing,
-goals and faults checks had not ended). `make handoff`
+first, and hold +5.2 ps at FF with B0's 10 ps uncertainty. It ends SIGNOFF
+FAIL with 23 checks passed (routing, DRC and LVS among them). `make handoff`
 wrote the views of both revisions from r28, the Liberty views from each
 revision's functional SDC, so `scan_en` has no timing arc in them. Every open
 item stands in `signoff/pending` with its figure.
