@@ -238,7 +238,7 @@ The B0 own checks (``make b0-metrics``)::
     slvt PASS 6_final.odb 3.38% (4317 of 127699 cells, limit 32%)
     hold_buffers PASS 6_final.odb 1.83% (4368 buffers, 318.4 of 17382.4 um2, limit under 8%)
 
-``make b0-signoff`` (``-j 10``) ended in 70 min::
+``make b0-signoff`` (``-j 10``) ended in 65 min::
 
     SIGNOFF FAIL qrt_b0 (not signed off): 23 passed; failed: coverage, rtl, slack, clocks, faults, record; open: electrical; not applicable: lock, antenna, rebuilt, levels
 
