@@ -154,10 +154,12 @@ grid above the block come on top and must fit the chip's own share. The
 chip's bumps over the block must therefore be at 50 um pitch per rail or
 finer.
 
-The block is estimated at about 50 mW (0.9 W/mm2 over the 288.36 x 192.24 um
-outline), of which
-the twelve SRAM macros are estimated at 19.2 mW. These are estimates, since
-the macro figures are not from a characterised SRAM.
+The sign-off power check measures 75.8 mW on the final database of run r28,
+at the typical corner, with the activity of the testbench's sustained
+workload run at the signed-off period (1.111 ns, 900 MHz). The SRAM share of
+that figure rests on estimates, because the macros' Liberty views are
+abstract models. Each 256x128 macro is assumed to take 2.0 mW, and each
+256x64 or 64x256 macro 1.2 mW.
 
 
 Conditions of use

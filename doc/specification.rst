@@ -851,10 +851,10 @@ number and slot, and is enabled in the cycle a command is taken. The
 sequence number and slot go only to the own-table event. The ID's high part
 S[63:28] goes to the event too, is compared with the node word to confirm a
 candidate, which chooses the node SRAM's next address, and is written into a
-new node. Its low part S[27:0] goes to the removal notice and to dispatch's
-hazard check. Placement puts most of these registers beside dispatch and
-the own table, so with a gate of their own they no longer stretch the
-engine's clock tree across the block (runs r24 and r26). The gates' test
+new node. Its low part S[27:0] goes to the event, the removal notice and
+dispatch's hazard check. Placement puts most of these registers beside
+dispatch and the own table, so with a gate of their own they no longer stretch
+the engine's clock tree across the block (runs r24 and r26). The gates' test
 enable is ``scan_en``, and their enable is forced high while the domain is
 in reset. In ``test_mode`` the reset synchronisers are bypassed as described
 above. The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unread, and
@@ -1092,39 +1092,19 @@ Status
 ======
 
 The RTL was frozen on 23 December 2026. Later changes need a reason from a
-report, a review or a failing test, and each is recorded in ``runs/``. Two
-were made on 25 December 2026 (run r14): the engines read the own count and
-skip the own-table event for a level without own orders, because a count
-that nothing read let a fault in its queue pass every test, and the
-bucket-head writes are registered, because the state decode into the 1,152
-head flops was the worst setup path of run r12. One more was made on 26
-December 2026 (run r26): each engine's command ID, sequence number and slot
-moved to registers behind a second clock gate of the engine. Placement puts
-most of these registers beside dispatch and the own table, 100 to 150 um from the
-rest of the engine, and on one gate they gave the engine's clock tree its
-latest leaves (runs r20 and r24). The new gate opens only when a command is
-taken, so the hold multiplexers of those registers are gone as well.
+report, a review or a failing test. The RTL was changed after freeze in runs
+r14, r26 and r27, and the records of those runs give each change with its
+reason.
 
-Five more were made on 26 December 2026 (run r27), each for a case that the
-top-level testbench now runs and that failed before. A level-empty notice no
-longer frees a row that a running or finished add has refilled, and a
-removal that confirms nothing at an empty level sends a notice of its own so
-that a kept row is freed later. An add's claim of a pending slot no longer
-overwrites a newer state of the slot, and an add waits for a queued or running
-add of the same S[27:0]. The add of a pending ID binds its slot whatever other
-pending aliases exist. Removals and binds try up to eight candidates through
-the overflow register. Dispatch counts both misses that it can see in one
-cycle. With these changes the floorplan is filled to 55.3% with the tap cells
-counted (54.8% without them), 0.6 points more than before and over the 55%
-that the outline target allows (run r28).
-
-The outline was then computed from the frozen netlist. Synthesis gives
+The outline was computed from the frozen netlist. Synthesis gives
 14,321 um2 of cells, scan flops add 1,190 um2 and the twelve macros take
 13,494 um2, 29,005 um2 in all. At 54% the core needs 53,714 um2, and the 3:2
 die that holds it, with a 2.16 um margin and snapped to 3.24 um so that the
 height falls on the row and track grid, is 288.36 x 192.24 um (55,434 um2).
 The core is 284.04 x 187.92 um, filled to 54.3% at the floorplan. The flow
-fixes these values (``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT``).
+fixes these values (``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT``). The present
+RTL fills the floorplan to 55.3% with the tap cells counted (54.8% without
+them), over the 55% that the outline target allows (run r28).
 
 The size was planned at about 48,000 cells with six engines, from the
 plan's estimate of 9,000 um2 of standard cells. The frozen netlist has

@@ -13,14 +13,8 @@ design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model, with 99% line and branch
-coverage. Its latest changes after freeze (run r27) mend five faults that
-directed cases showed against the Interface: a level row freed while a
-refilling add had put an order in its tree, an alias's slot claim that put a
-bound slot back to pending, a second pending alias that its own add never
-bound, orders behind four aliases on one engine that removals and binds
-never reached, and a NOT_FOUND count that lost one of two misses in a
-cycle. That RTL was laid out again from synthesis (r27) and taken through the
-timing ECO (r28, commit 98b3531).
+coverage. The current layout is run r28 (commit 98b3531), which is r27's
+layout of this RTL after the timing ECO.
 
 The whole sign-off run on r28's final database reads SIGNOFF FAIL: 23 checks
 pass, among them the bench on the final netlist, equivalence, crossings,
@@ -51,8 +45,7 @@ simulation through all 16 chains included.
 Every flop is timed in the shift mode. The shift constraints hold `scan_en`
 at the scan flops, because OpenSTA passes no clock through a clock gate whose
 test enable is a constant 1, and the flow's constraint checks fail on an
-unconstrained shift endpoint. Sign-off runs up to r25 timed shift on the
-ungated flops only.
+unconstrained shift endpoint.
 
 The B0 ECO ran on r28's final database. It changed 0.82% of the cells, the
 route is clean, and SRAMs, clock cells and the grid are unchanged, but 36
