@@ -183,6 +183,11 @@ bucket in cycle t+1 takes the held value, and a read in cycle t still sees the
 old head, as it would with a direct write. The heads therefore behave as if
 they were written on the edge that ends cycle t.
 
+The read index is the waiting message's bucket, except in the two window
+steps that read another one (a new level's commit and the unlink of a freed
+row). Each of those steps has a flop that is set on the edge that enters it,
+so the index is chosen by a flop rather than by a decode of the state.
+
 Map entry
 ---------
 
@@ -449,7 +454,10 @@ Each engine hands its notice to a one-entry holding register between the
 engine and dispatch and then takes its next command. Dispatch takes notices
 only between messages, and a message can wait for room in that same
 engine's queue, so an engine that held its own notice until dispatch took it
-would wait for ever. The hazard check below also sees the held notice.
+would wait for ever. The only wait inside the window that depends on an
+engine is this wait for queue room, and it ends once the engine takes one
+more command, for which one held notice is enough. The hazard check below
+also sees the held notice.
 
 A message also waits while any queued or running reduce, execute or delete,
 or any pending map clear, has the same S[27:0]. This keeps an add followed at
@@ -473,8 +481,12 @@ For each kind of message, dispatch does the following:
   holds four candidates in way order. A removal or bind with more (up to
   eight, one a way) lends the rest through one overflow register in
   dispatch, which the engine reads once it has tried the first four and then
-  releases. Only one such command is in flight, so the next one waits for
-  the release. A walk that
+  releases. A removal or bind waits outside the window while the register is
+  lent, or while the operation in the window has five or more map hits and
+  may lend it. A wait inside the window would stop the notices, and the
+  engine can need up to three of its notices taken before it releases the
+  register (the running command's, the one queued ahead's and the lending
+  command's own). A walk that
   ends with no candidate opens the window for the next removal, which can
   find its bucket empty in the same cycle, so dispatch passes on a count of up
   to two misses a cycle.

@@ -25,7 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(wildcard flow/constraints/*.sdc)
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth.mk flow/check_constraints.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth.mk flow/synth_memories.tcl \
+	flow/check_constraints.tcl
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/common.tcl flow/outline.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/common.tcl \

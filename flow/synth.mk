@@ -11,3 +11,7 @@ export ADDER_MAP_FILE =
 # costs 0.2% of area.
 export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
+
+# The own table's mirrors are mapped to flops at canonicalization, before the
+# memory passes widen them.
+export SYNTH_CANONICALIZE_TCL = $(QRT_FLOW)/synth_memories.tcl

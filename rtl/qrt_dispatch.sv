@@ -170,6 +170,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic [127:0] head_valid;
   logic [127:0][LEVEL_W-1:0] head_row;
   logic [BUCKET_W-1:0] head_index;
+  logic head_commit;
+  logic head_unlink;
   logic head_read_valid;
   logic [LEVEL_W-1:0] head_read_row;
   logic head_write;
@@ -244,6 +246,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic push_more;
   logic map_many;
   logic more_busy;
+  logic more_wait;
   logic enqueue_ok;
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
@@ -427,6 +430,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     if (state != S_IDLE && w_scr[27:0] == msg.scr[27:0]) begin
       hazard = 1'b1;
     end
+    if (more_wait && !msg_add) begin
+      hazard = 1'b1;
+    end
     if (msg.own && msg.kind != OWN_BIND) begin
       hazard = 1'b0;
     end
@@ -589,10 +595,14 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   end
 
   // A removal or bind with more than four candidates lends the rest to its engine through
-  // one register, which the engine reads once it has tried the first four. Only one such
-  // command is in flight at a time, so a second one waits until the engine releases it.
+  // one register, which the engine reads once it has tried the first four. A removal or bind
+  // waits outside the window while the register is lent, or may be by the operation in the
+  // window, so it never waits for the register inside. The engine can need two of its notices
+  // taken before it reaches the command that holds the register, and the window takes
+  // notices only while it is open.
   assign push_more = (w_removal || w_bind) && (|cand_more_valid);
-  assign enqueue_ok = room_padded[dec_engine] && !(push_more && more_busy);
+  assign more_wait = more_busy || (state != S_IDLE && (w_removal || w_bind) && map_many);
+  assign enqueue_ok = room_padded[dec_engine];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -813,9 +823,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   end
 
   // Level row as returned, with flags for any map hit of the row's engine and for room in its
-  // queue and, with five or more hits, in the overflow register. Only the window pushes into a
-  // queue or fills that register, so room seen here still holds when the removal is enqueued,
-  // and the end of a removal needs no compare or queue lookup.
+  // queue. Only the window pushes into a queue, so room seen here still holds when the removal
+  // is enqueued, and the end of a removal needs no compare or queue lookup.
   always_comb begin
     row_candidate_any = 1'b0;
     for (int way = 0; way < 8; way++) begin
@@ -829,7 +838,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     if (state == S_WALK_WAIT && level_rsp_valid) begin
       row_match <= level_rsp_row[ROW_VALID] && level_rsp_row[ROW_KEY +: KEY_W] == w_key;
       row_has_candidate <= row_candidate_any;
-      row_room <= room_padded[level_rsp_row[ROW_ENGINE +: ENGINE_W]] && !(map_many && more_busy);
+      row_room <= room_padded[level_rsp_row[ROW_ENGINE +: ENGINE_W]];
       row_engine <= level_rsp_row[ROW_ENGINE +: ENGINE_W];
       row_incomplete <= level_rsp_row[ROW_INCOMPLETE];
       row_next_valid <= level_rsp_row[ROW_NEXT_VALID];
@@ -860,11 +869,17 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
   end
 
+  // head_commit and head_unlink follow state == S_ADD_COMMIT and state == S_UNLINK_HEAD, so
+  // the bucket-head read index is chosen by a flop rather than by a state decode
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= S_IDLE;
       walk_purpose <= WALK_LOOKUP;
+      head_commit <= 1'b0;
+      head_unlink <= 1'b0;
     end else begin
+      head_commit <= 1'b0;
+      head_unlink <= 1'b0;
       case (state)
         S_IDLE: begin
           if (notice_take) begin
@@ -904,6 +919,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
                   state <= add_found && add_level_ok ? S_MARK : S_IDLE;
                 end else begin
                   state <= map_direct_ok ? S_ADD_COMMIT : S_SEARCH;
+                  head_commit <= map_direct_ok;
                 end
               end else if (row_match && row_has_candidate && !row_room) begin
                 state <= S_ENQUEUE;
@@ -925,6 +941,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
                 walk_purpose <= WALK_FIND_END;
               end else begin
                 state <= S_UNLINK_HEAD;
+                head_unlink <= 1'b1;
               end
             end
             WALK_FIND_END: begin
@@ -932,6 +949,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
                 state <= S_WALK_REQ;
               end else begin
                 state <= S_UNLINK_HEAD;
+                head_unlink <= 1'b1;
               end
             end
             default: begin
@@ -950,12 +968,14 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
             state <= S_IDLE;
           end else begin
             state <= map_direct_ok ? S_ADD_COMMIT : S_SEARCH;
+            head_commit <= map_direct_ok;
           end
         end
         S_SEARCH: begin
           if (map_search_done) begin
             if (map_search_found) begin
               state <= w_add ? S_ADD_COMMIT : S_OWN_COMMIT;
+              head_commit <= w_add;
             end else if (w_add) begin
               state <= dec_new ? S_IDLE : S_MARK;
             end else begin
@@ -966,6 +986,8 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
         S_ADD_COMMIT: begin
           if (commit_fire) begin
             state <= S_IDLE;
+          end else begin
+            head_commit <= 1'b1;
           end
         end
         S_MARK: begin
@@ -1102,7 +1124,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // take the next message on the edge of the push
   always_ff @(posedge clk) begin
     if (state == S_BIND_DECIDE) begin
-      enqueue_room <= room_padded[order_hit_engine] && !(map_many && more_busy);
+      enqueue_room <= room_padded[order_hit_engine];
     end else if (state == S_UNBIND_DECIDE) begin
       enqueue_room <= room_padded[slot_now.engine];
     end else if (state != S_ENQUEUE) begin
@@ -1126,16 +1148,16 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // while it is unlinked.
   always_comb begin
     head_index = msg.bucket;
-    if (state == S_ADD_COMMIT) begin
+    if (head_commit) begin
       head_index = w_bucket;
-    end else if (state == S_UNLINK_HEAD) begin
+    end else if (head_unlink) begin
       head_index = empty_bucket;
     end
   end
 
-  assign head_write = (commit_fire && dec_new) || (state == S_UNLINK_HEAD && head_is_empty);
-  assign head_write_valid = state == S_ADD_COMMIT || empty_next_valid;
-  assign head_write_row = state == S_ADD_COMMIT ? dec_level : empty_next;
+  assign head_write = (commit_fire && dec_new) || (head_unlink && head_is_empty);
+  assign head_write_valid = head_commit || empty_next_valid;
+  assign head_write_row = head_commit ? dec_level : empty_next;
 
   // Head writes are registered and land one edge later, which keeps the state decode off the
   // enables of all 128 heads. A read of the same bucket in between is served from the held
