@@ -14,8 +14,8 @@ from qrt_model import (  # noqa: E402
     ADD, BIND, CANCELLED, DELETE, EXECUTE, FILLED, INCOMPLETE, LIVE, PENDING, REDUCE, REJECTED,
     UNBIND, UNBOUND, BOUND, FREE, QrtModel, REG_CONTROL, REG_ENGINE_FREE, REG_FEED_COUNT, REG_ID,
     REG_LEVEL_DROPS, REG_LIVE_LEVELS, REG_MAP_DROPS, REG_NODE_DROPS, REG_NODE_RESERVE,
-    REG_NOT_FOUND, REG_OWN_COUNT, REG_RECORD_COUNT, REG_STATUS, feed_word, level_bucket,
-    map_fold, map_rows, map_tag, own_word, scramble, unscramble)
+    REG_NOT_FOUND, REG_OWN_COUNT, REG_RECORD_COUNT, REG_STATUS, decode_record, feed_word,
+    level_bucket, map_fold, map_rows, map_tag, own_word, scramble, unscramble)
 
 RUNS = ("basic", "capacity", "alias", "hazards", "own_count", "backpressure", "resets",
         "latency", "workload", "registers", "random")
@@ -810,6 +810,7 @@ def case_alias(engines):
     pending_bind_moves(case, ids)
     pending_aliases(case, ids)
     aliases_on_one_engine(case, ids)
+    overflow_behind_notices(case, ids)
     return case
 
 
@@ -955,6 +956,87 @@ def aliases_on_one_engine(case, ids):
             case.execute(order_id)
         case.read(REG_NOT_FOUND)
         case.read(REG_LIVE_LEVELS)
+
+
+def overflow_behind_notices(case, ids):
+    """Two commands with more than four candidates each, back to back, while the engine of the
+    first still has the notices of two deletes to hand over."""
+    model = case.model
+
+    def alias_level(price):
+        first = ids.fresh()
+        case.add(first, BID, price, 5)
+        low = ids.rng.getrandbits(28)
+        highs = ids.rng.sample(range(1 << 36), 5)
+        aliases = [ids.from_scr((high << 28) | low) for high in highs]
+        for order_id in aliases:
+            case.add(order_id, BID, price, 9)
+        last = ids.fresh()
+        case.add(last, BID, price, 5)
+        assert len(model.map.lookup(scramble(aliases[0]))) == 5
+        return first, aliases, last
+
+    def rank(records, slot):
+        fields = [decode_record(record) for record in records if record >> 90 == slot]
+        assert len(fields) == 1, (slot, records)
+        return fields[0]["status"], fields[0]["orders"], fields[0]["shares"], fields[0]["qty"]
+
+    for variant in ("bind", "reduce"):
+        case.reset("core", 50)
+        case.comment("Order X, aliases A1 to A5 and order Y at bid 9100 on one engine. X and Y are\n"
+                     "deleted back to back, then slot 40 is bound to A2 and, on the next cycle,\n"
+                     "%s. A command on A2 or A3 has five candidates, one more\n"
+                     "than it holds. X and Y do not alias them, so neither command waits for the\n"
+                     "deletes" % ("slot 41 is bound to A3" if variant == "bind" else "A3 is reduced by 1"))
+        first, aliases, last = alias_level(9100)
+        case.drain()
+
+        drains = case.auto_drains
+        case.delete(first)
+        case.delete(last)
+        records = case.bind(40, aliases[1])
+        assert rank(records, 40) == (LIVE, 1, 9, 9)
+        if variant == "bind":
+            records = case.bind(41, aliases[2])
+            assert rank(records, 41) == (LIVE, 2, 18, 9)
+        else:
+            records = case.reduce(aliases[2], 1)
+            assert rank(records, 40) == (LIVE, 1, 9, 9)
+        assert case.auto_drains == drains, variant
+
+        case.comment("Every alias is still found once the engine is idle")
+        case.drain()
+        probe_level(case, BID, 9100)
+        case.execute(aliases[4])
+        case.read(REG_NOT_FOUND)
+        assert model.read(REG_NOT_FOUND) == 0
+
+    case.reset("core", 50)
+    case.comment("Levels G at bid 9100 and H at bid 9200 on two engines, each with an order X, aliases\n"
+                 "A1 to A5 and an order Y, and slot 40 bound to G's A2 and slot 41 to H's A2. G's X and\n"
+                 "Y are deleted, then G's A3 and H's A3 are reduced by 1, all four back to back")
+    first, aliases_g, last = alias_level(9100)
+    _, aliases_h, _ = alias_level(9200)
+    assert model.level(BID, 9100).engine != model.level(BID, 9200).engine
+    case.bind(40, aliases_g[1])
+    case.bind(41, aliases_h[1])
+    case.drain()
+
+    drains = case.auto_drains
+    case.delete(first)
+    case.delete(last)
+    records = case.reduce(aliases_g[2], 1)
+    assert rank(records, 40) == (LIVE, 1, 9, 9)
+    records = case.reduce(aliases_h[2], 1)
+    assert rank(records, 41) == (LIVE, 2, 14, 9)
+    assert case.auto_drains == drains
+
+    case.comment("Both levels once the engines are idle")
+    case.drain()
+    probe_level(case, BID, 9100)
+    probe_level(case, BID, 9200)
+    case.read(REG_NOT_FOUND)
+    assert model.read(REG_NOT_FOUND) == 0
 
 
 # Hazards

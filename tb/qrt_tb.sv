@@ -386,8 +386,8 @@ module qrt_tb;
 
     // Watchdogs
     if (edge_count - progress_edge > STALL_LIMIT) begin
-      fail($sformatf("watchdog: no transfer for %0d cycles at line %0d, %s", STALL_LIMIT,
-                     current_line, first_missing()));
+      fail($sformatf("watchdog: no transfer for %0d cycles at line %0d (feed_ready %b own_ready %b rank_valid %b), %s",
+                     STALL_LIMIT, current_line, feed_ready, own_ready, rank_valid, first_missing()));
     end
     if (edge_count > watchdog_limit) begin
       fail($sformatf("watchdog: run longer than %0d cycles at line %0d, %s", watchdog_limit,
