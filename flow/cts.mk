@@ -13,6 +13,11 @@ export QRT_SDC = $(QRT_FLOW)/constraints/flow.sdc
 # and the SRAM inputs need their hold margin there too, so the aim stays at 60.
 export SRAM_CLOCK_LEAD = 60
 
+# Flop clock pins over this slew (ps) at SS on the global route get a relay
+# buffer. The sign-off allows 60 ps at TT, which is about 64 ps at SS, and the
+# extracted wires come out slower than this estimate.
+export CTS_CLOCK_PIN_SLEW = 50
+
 # Repair margins (ps). The hold margin covers the 5 ps that B0 adds to the hold
 # uncertainty, so B0 touches few endpoints.
 export SETUP_SLACK_MARGIN = 5

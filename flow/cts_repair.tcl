@@ -1,6 +1,7 @@
 # Clock gate and SRAM clock taps, constraints after the tree, and timing repair
 
 source $::env(QRT_FLOW)/common.tcl
+source $::env(QRT_FLOW)/slew_relay.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -416,6 +417,20 @@ global_route -congestion_iterations 30
 set ::tap_parasitics global_routing
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Flop clock pins over the sign-off's clock-pin slew
+# Where a gate's flops are spread between their engine and dispatch, the
+# builder leaves long leaf wires (17 command-register clock pins over 60 ps
+# at TT on r28). Pins over CTS_CLOCK_PIN_SLEW on this route share a buffer of
+# their driver's type halfway along their net, before the gates are tapped
+# again. A second round takes the pins that a relay placed for the whole
+# group leaves far away (two pins of engine 5 at 84 ps on r28's global-route
+# database, on the placement estimate).
+for {set round 0} {$round < 2} {incr round} {
+  set relayed [relay_pins $block [late_clock_pins $::env(CTS_CLOCK_PIN_SLEW)] "" clock_pin_relay_$round]
+  puts "Clock pins over $::env(CTS_CLOCK_PIN_SLEW) ps, round $round: [expr {[llength $relayed] / 2}] relay buffers"
+  estimate_tap_parasitics
+}
 renew_options gate_taps
 choose_taps gate_taps 10.0 $ungated_pins 0.0
 set flop_arrival [mean_arrival $flop_pins]

@@ -162,45 +162,15 @@ foreach pin_name [slew_violators] {
 # Flop clock pins over the sign-off's clock-pin slew join their net's group
 # too. On r28 the clock check held 17 command-register pins to 60 ps at TT,
 # up to 110.4 ps there and 117.0 ps at SS, all well under the 200 ps limit.
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_PIN_SLEW)} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![flop_master [[$iterm getInst] getMaster]]} continue
-  set net [$iterm getNet]
-  if {[$net getSigType] ne "CLOCK"} continue
-  if {[dict exists $late_pins [$net getName]] && $iterm in [dict get $late_pins [$net getName]]} continue
-  dict lappend late_pins [$net getName] $iterm
-}
-
-dict for {net_name iterms} $late_pins {
-  set net [$block findNet $net_name]
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { set driver $term }
-  }
-  if {$driver eq ""} {
-    utl::warn FLW 935 "Clock net $net_name has [llength $iterms] pins over the slew limit and no cell driving it; left as it is."
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set sum_x 0.0
-  set sum_y 0.0
+dict for {net_name iterms} [late_clock_pins $::env(ECO_CLOCK_PIN_SLEW)] {
   foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found load_x load_y
-    set sum_x [expr {$sum_x + $load_x}]
-    set sum_y [expr {$sum_y + $load_y}]
+    if {[dict exists $late_pins $net_name] && $iterm in [dict get $late_pins $net_name]} continue
+    dict lappend late_pins $net_name $iterm
   }
-  set count [llength $iterms]
-  set x [expr {($driver_x + $sum_x / $count) / 2 / double([$block getDbUnitsPerMicron])}]
-  set y [expr {($driver_y + $sum_y / $count) / 2 / double([$block getDbUnitsPerMicron])}]
-  set master [[$driver getInst] getMaster]
-  insert_buffer -buffer_cell [$master getName] -net $net_name \
-    -load_pins [lmap iterm $iterms { set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
-    -location [list $x $y] -buffer_name ${prefix}_clock_leaf_$clock_buffers -net_name ${prefix}_clock_leaf_net_$clock_buffers
-  puts "ECO: $count clock pins of $net_name get [$master getName] at $x $y"
-  lappend clock_leaf_nets [[$driver getNet] getName] [[[lindex $iterms 0] getNet] getName]
-  incr clock_buffers
 }
+set relayed [relay_pins $block $late_pins "" ${prefix}_clock_leaf]
+lappend clock_leaf_nets {*}$relayed
+incr clock_buffers [expr {[llength $relayed] / 2}]
 
 # Both halves of a split clock leaf are estimated again. The SPEF still holds
 # the whole old wire of the leaf, so its other loads would keep their old late

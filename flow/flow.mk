@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/common.tcl flow/o
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/common.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/check_constraints.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/place.mk flow/release_density_caps.tcl flow/place_repair.tcl
-CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/slew_relay.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk
 FINISH_INPUTS = $(FLOW_STAMPS)/eco flow/finish.mk flow/final_prepare.tcl

@@ -1,5 +1,6 @@
-# Relay buffers for data pins still over the slew limit after repair_design
-#
+# Relay buffers for pins over a slew
+
+# Data pins still over the slew limit after repair_design
 # repair_design buffers a net by its own Steiner estimate of the wire, so a
 # wire that routed long stays over the limit on the extracted parasitics
 # (place27415/A at 244.1 ps on run r23, 88 um of wire behind a BUFx12f, and
@@ -30,6 +31,15 @@ proc relay_slew_violators {block master prefix} {
     dict lappend late_pins [$net getName] $iterm
   }
 
+  set edited [relay_pins $block $late_pins $master $prefix]
+  puts "Relay: [expr {[llength $edited] / 2}] buffers on data nets over the slew limit"
+  return $edited
+}
+
+# Pins of one net (a dict of net name to iterms) share one buffer halfway
+# between the driver and their centre. An empty master takes the driver's.
+# Returns the names of the nets on both sides of each new buffer.
+proc relay_pins {block late_pins master prefix} {
   set dbu [$block getDbUnitsPerMicron]
   set edited {}
   set count 0
@@ -39,31 +49,51 @@ proc relay_slew_violators {block master prefix} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} { set driver $term }
     }
-    if {$driver eq ""} continue
+    if {$driver eq ""} {
+      utl::warn FLW 962 "Net $net_name has [llength $iterms] pins to relay and no cell driving it; left as it is."
+      continue
+    }
+    set buffer_master $master
+    if {$buffer_master eq ""} {
+      set buffer_master [[[$driver getInst] getMaster] getName]
+    }
     lassign [$driver getAvgXY] found driver_x driver_y
+    set iterms [lsort -unique $iterms]
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm [lsort -unique $iterms] {
+    foreach iterm $iterms {
       lassign [$iterm getAvgXY] found load_x load_y
       set sum_x [expr {$sum_x + $load_x}]
       set sum_y [expr {$sum_y + $load_y}]
     }
-    set iterms [lsort -unique $iterms]
     set pins [llength $iterms]
     set x [expr {($driver_x + $sum_x / $pins) / 2 / double($dbu)}]
     set y [expr {($driver_y + $sum_y / $pins) / 2 / double($dbu)}]
     set name ${prefix}_$count
-    insert_buffer -buffer_cell $master -net $net_name \
+    insert_buffer -buffer_cell $buffer_master -net $net_name \
       -load_pins [lmap iterm $iterms { set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     set relay_net [[lindex $iterms 0] getNet]
     if {[$relay_net getName] eq $net_name} {
-      utl::error FLW 961 "No relay buffer in front of the slew violators of $net_name."
+      utl::error FLW 961 "No relay buffer in front of the pins of $net_name."
     }
-    puts [format "Relay: %d pins of %s get %s at %.3f %.3f" $pins $net_name $master $x $y]
+    puts [format "Relay: %d pins of %s get %s at %.3f %.3f" $pins $net_name $buffer_master $x $y]
     lappend edited $net_name [$relay_net getName]
     incr count
   }
-  puts "Relay: $count buffers on data nets over the slew limit"
   return $edited
+}
+
+# Flop clock pins over a slew (ps) at the slowest corner, by clock net
+proc late_clock_pins {limit} {
+  set late_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![flop_master [[$iterm getInst] getMaster]]} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    dict lappend late_pins [$net getName] $iterm
+  }
+  return $late_pins
 }
