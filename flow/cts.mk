@@ -17,6 +17,9 @@ export SRAM_CLOCK_LEAD = 60
 # buffer. The sign-off allows 60 ps at TT, which is about 64 ps at SS, and the
 # extracted wires come out slower than this estimate.
 export CTS_CLOCK_PIN_SLEW = 50
+# Pins of one leaf share a relay only within this span (um). On r28's
+# global-route database one leaf of engine 5 had late pins 150 um apart.
+export CLOCK_RELAY_SPAN = 40
 
 # Repair margins (ps). The hold margin covers the 5 ps that B0 adds to the hold
 # uncertainty, so B0 touches few endpoints.

@@ -423,11 +423,10 @@ global_route -start_incremental
 # builder leaves long leaf wires (17 command-register clock pins over 60 ps
 # at TT on r28). Pins over CTS_CLOCK_PIN_SLEW on this route share a buffer of
 # their driver's type halfway along their net, before the gates are tapped
-# again. A second round takes the pins that a relay placed for the whole
-# group leaves far away (two pins of engine 5 at 84 ps on r28's global-route
-# database, on the placement estimate).
+# again. A second round takes what the first leaves.
 for {set round 0} {$round < 2} {incr round} {
-  set relayed [relay_pins $block [late_clock_pins $::env(CTS_CLOCK_PIN_SLEW)] "" clock_pin_relay_$round]
+  set groups [late_clock_pins $::env(CTS_CLOCK_PIN_SLEW) $::env(CLOCK_RELAY_SPAN)]
+  set relayed [relay_pins $block $groups "" clock_pin_relay_$round]
   puts "Clock pins over $::env(CTS_CLOCK_PIN_SLEW) ps, round $round: [expr {[llength $relayed] / 2}] relay buffers"
   estimate_tap_parasitics
 }

@@ -162,13 +162,13 @@ foreach pin_name [slew_violators] {
 # Flop clock pins over the sign-off's clock-pin slew join their net's group
 # too. On r28 the clock check held 17 command-register pins to 60 ps at TT,
 # up to 110.4 ps there and 117.0 ps at SS, all well under the 200 ps limit.
-dict for {net_name iterms} [late_clock_pins $::env(ECO_CLOCK_PIN_SLEW)] {
-  foreach iterm $iterms {
-    if {[dict exists $late_pins $net_name] && $iterm in [dict get $late_pins $net_name]} continue
-    dict lappend late_pins $net_name $iterm
-  }
+set groups [late_clock_pins $::env(ECO_CLOCK_PIN_SLEW) $::env(CLOCK_RELAY_SPAN)]
+set grouped [concat {*}[lmap {net_name iterms} $groups { set iterms }]]
+dict for {net_name iterms} $late_pins {
+  set rest [lmap iterm $iterms { expr {$iterm in $grouped ? [continue] : $iterm} }]
+  if {[llength $rest]} { lappend groups $net_name $rest }
 }
-set relayed [relay_pins $block $late_pins "" ${prefix}_clock_leaf]
+set relayed [relay_pins $block $groups "" ${prefix}_clock_leaf]
 lappend clock_leaf_nets {*}$relayed
 incr clock_buffers [expr {[llength $relayed] / 2}]
 

@@ -36,14 +36,15 @@ proc relay_slew_violators {block master prefix} {
   return $edited
 }
 
-# Pins of one net (a dict of net name to iterms) share one buffer halfway
-# between the driver and their centre. An empty master takes the driver's.
-# Returns the names of the nets on both sides of each new buffer.
-proc relay_pins {block late_pins master prefix} {
+# Each group of pins (a list of net name and iterms, a net can come more than
+# once) shares one buffer halfway between the net's driver and the group's
+# centre. An empty master takes the driver's. Returns the names of the nets on
+# both sides of each new buffer.
+proc relay_pins {block groups master prefix} {
   set dbu [$block getDbUnitsPerMicron]
   set edited {}
   set count 0
-  dict for {net_name iterms} $late_pins {
+  foreach {net_name iterms} $groups {
     set net [$block findNet $net_name]
     set driver ""
     foreach term [$net getITerms] {
@@ -84,8 +85,10 @@ proc relay_pins {block late_pins master prefix} {
   return $edited
 }
 
-# Flop clock pins over a slew (ps) at the slowest corner, by clock net
-proc late_clock_pins {limit} {
+# Flop clock pins over a slew (ps) at the slowest corner, grouped by clock
+# net and by place. A group holds the pins within span (um) of its first pin,
+# because one relay for pins at both ends of a long leaf helps neither end.
+proc late_clock_pins {limit span} {
   set late_pins [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property $pin slew_max] <= $limit} continue
@@ -95,5 +98,25 @@ proc late_clock_pins {limit} {
     if {[$net getSigType] ne "CLOCK"} continue
     dict lappend late_pins [$net getName] $iterm
   }
-  return $late_pins
+
+  set reach [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set groups {}
+  dict for {net_name iterms} $late_pins {
+    while {[llength $iterms]} {
+      lassign [[lindex $iterms 0] getAvgXY] found seed_x seed_y
+      set near {}
+      set far {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend near $iterm
+        } else {
+          lappend far $iterm
+        }
+      }
+      lappend groups $net_name $near
+      set iterms $far
+    }
+  }
+  return $groups
 }
