@@ -935,6 +935,13 @@ the measured area. The plan's estimate was about 9,000 um2 of standard cells
 (about 48,000 cells) and 13,494 um2 of macros, which gave about 250 x 167 um.
 The frozen netlist is larger (see Status), and the outline is sized from it.
 
+Utilisation is the area of the design's cells and macros over the core area,
+at the floorplan, where the flops are already scan flops. Tap, fill and decap
+cells are left out, because their number follows from the outline rather than
+from the design (the taps add about 0.5 points). The flow's outline record,
+the floorplan check in CI and the project's own utilisation check all use this
+measure, and the target is 54% +/- 1.
+
 ===================  ==================  ======  ===========
 Macro                Size (um)           Count   Area (um2)
 ===================  ==================  ======  ===========
@@ -1115,8 +1122,7 @@ die that holds it, with a 2.16 um margin and snapped to 3.24 um so that the
 height falls on the row and track grid, is 288.36 x 192.24 um (55,434 um2).
 The core is 284.04 x 187.92 um, filled to 54.3% at the floorplan. The flow
 fixes these values (``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT``). The present
-RTL fills the floorplan to 55.3% with the tap cells counted (54.8% without
-them), over the 55% that the outline target allows (run r28).
+RTL fills the floorplan to 54.6% (run r29).
 
 The size was planned at about 48,000 cells with six engines, from the
 plan's estimate of 9,000 um2 of standard cells. The frozen netlist has

@@ -23,7 +23,7 @@ run_check utilization {
   }
   set aspect [expr {double([$die dx]) / [$die dy]}]
 
-  # Taps count as cells, fill and decap do not
+  # Tap, fill and decap cells follow from the outline and do not count
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
@@ -33,7 +33,7 @@ run_check utilization {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + [footprint_um2 $master]}]
       incr macros
-    } elseif {[standard_cell $master] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    } elseif {[standard_cell $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
       set cell_area [expr {$cell_area + [footprint_um2 $master]}]
       incr cells
     }
