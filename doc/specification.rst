@@ -450,14 +450,24 @@ row with one way free would both read the row, both pick the same way, and
 the second would overwrite the first, whose order could then never be
 deleted.
 
-Each engine hands its notice to a one-entry holding register between the
-engine and dispatch and then takes its next command. Dispatch takes notices
-only between messages, and a message can wait for room in that same
-engine's queue, so an engine that held its own notice until dispatch took it
-would wait for ever. The only wait inside the window that depends on an
-engine is this wait for queue room, and it ends once the engine takes one
-more command, for which one held notice is enough. The hazard check below
-also sees the held notice.
+The window never waits for an engine or the own table, because both can need
+the window to take their notices before they move on. An engine takes its
+next command only once it has handed over its notice and its own-table
+event. The own table takes a new event or direct request only once its job
+in progress has queued its map-clear notices, and that queue holds four.
+Three holding registers keep the window free:
+
+* Each engine hands its notice to a one-entry holding register between the
+  engine and dispatch, and then takes its next command.
+* A command that finds its engine's queue full goes to one command holding
+  register, which pushes it as soon as the engine frees room.
+* A direct answer to the own table goes to one answer holding register,
+  which the own table takes between jobs.
+
+While the command or answer register is full, messages wait outside the
+window, and the window goes on taking notices. The hazard check below also
+sees the held notice, and a level-empty notice counts the held command as a
+user of its level.
 
 A message also waits while any queued or running reduce, execute or delete,
 or any pending map clear, has the same S[27:0]. This keeps an add followed at

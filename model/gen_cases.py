@@ -1163,6 +1163,7 @@ def case_hazards(engines):
     level_refilled_behind_full_queue(case, ids)
     bound_slot_then_alias(case, ids)
     level_kept_for_missed_removal(case, ids)
+    pending_clears_behind_direct_answer(case, ids)
     return case
 
 
@@ -1215,6 +1216,79 @@ def pending_clears_queued(case, ids):
     for index, order_id in enumerate(late):
         case.bind(56 + index, order_id)
     case.read(REG_MAP_DROPS)
+    case.read_counters()
+
+
+def pending_clears_behind_direct_answer(case, ids):
+    """Five adds bind pending slots during a long own-table job, and an own event that the own
+    table answers directly arrives behind them."""
+    model = case.model
+    variants = (
+        # direct event, own orders at the level, rank_ready held low, gaps after the reduce
+        ("unbind", 30, 0, (10, 20, 30, 40)),
+        ("bind", 30, 0, (10, 20, 30, 40)),
+        ("unbind", 10, 400, (10, 60, 200)),
+    )
+    for direct, owners, hold, gaps in variants:
+        for gap in gaps:
+            case.reset("core", 50)
+            case.comment("Level L at bid 5000 on engine 0 with %d own orders in slots 0 to %d, and\n"
+                         "slots 40 to 44 pending on IDs A to E%s"
+                         % (owners, owners - 1, ", slot 50 on F" if direct == "bind" else ""))
+            level = [ids.fresh() for _ in range(owners)]
+            for order_id in level:
+                case.add(order_id, BID, 5000, 10)
+            for slot, order_id in enumerate(level):
+                case.bind(slot, order_id)
+            pending = [ids.fresh() for _ in range(5)]
+            for index, order_id in enumerate(pending):
+                case.bind(40 + index, order_id)
+            if direct == "bind":
+                case.bind(50, ids.fresh())
+            case.drain()
+
+            if direct == "unbind":
+                answer = "an unbind of free slot 50"
+            else:
+                answer = "a bind of slot 50 (in use)"
+            case.comment("A reduce at L starts an own-table job over %d slots, and %d cycles later\n"
+                         "the adds of A to E open asks 6001 to 6005 on engines 1 to 5. Then comes\n"
+                         "%s, which dispatch answers directly. Each add\n"
+                         "binds its slot and queues a map clear, and the clears fill the own\n"
+                         "table's notice queue while dispatch waits for the own table's answer"
+                         % (owners, gap, answer))
+            if hold:
+                case.comment("rank_ready is low for %d cycles from the reduce on" % hold)
+
+            # Strict mode would drain inside the burst
+            case.strict = False
+            if hold:
+                case.hold_ranks(hold)
+            case.reduce(level[-1], 1)
+            case.idle(gap)
+            for index, order_id in enumerate(pending):
+                records = case.add(order_id, ASK, 6001 + index, 20 + index)
+                assert model.orders[order_id].engine == 1 + index
+                assert record_slots(records, LIVE) == [40 + index]
+            if direct == "unbind":
+                records = case.unbind(50)
+                assert record_slots(records, UNBOUND) == [50]
+            else:
+                records = case.bind(50, ids.fresh())
+                assert record_slots(records, REJECTED) == [50]
+            case.strict = True
+            case.drain()
+
+            case.comment("Slots 40 to 44 follow their orders, and slot 50 is free again")
+            for index in range(5):
+                records = probe_level(case, ASK, 6001 + index)
+                assert record_slots(records) == [40 + index]
+            if direct == "bind":
+                case.unbind(50)
+            late = ids.fresh()
+            case.add(late, BID, 5000, 30)
+            records = case.bind(50, late)
+            assert record_slots(records, LIVE) == [50]
     case.read_counters()
 
 

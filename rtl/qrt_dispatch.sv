@@ -4,7 +4,9 @@
 // operations before it left them. A message waits outside the window while a queued or running
 // removal or a map-clear notice has its S[27:0]. Inside, it reads the map and walks its level's
 // bucket chain through the level table, then allocates, enqueues a command, claims a slot or
-// hands an own event straight to the own table.
+// hands an own event straight to the own table. A command or direct answer that cannot be
+// handed over at once waits in a holding register, so the window never waits for an engine or
+// the own table.
 module qrt_dispatch #(parameter int N_ENGINES = 6) (
   input  logic clk,
   input  logic reset,
@@ -217,6 +219,10 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   cmd_t push_cmd;
   logic push_fire;
   logic [ENGINE_W-1:0] push_engine;
+  logic held_cmd_valid;
+  logic held_cmd_load;
+  cmd_t held_cmd;
+  logic [ENGINE_W-1:0] held_cmd_engine;
 
   // Map
   logic map_lookup_start;
@@ -247,7 +253,6 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   logic map_many;
   logic more_busy;
   logic more_wait;
-  logic enqueue_ok;
   logic order_hit_any;
   logic [ENGINE_W-1:0] order_hit_engine;
   logic own_hit_any;
@@ -377,8 +382,32 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // ---------------------------------------------------------------------------------------------
   // Command queues
 
+  // A command that finds its queue full waits in one holding register, and the window goes on
+  // taking notices. The engine frees room only once it has handed over its notice and its
+  // own-table event, and the own table can need the window to take its notices first.
+  // Messages wait outside the window while the register is full, so it never meets a second
+  // command.
+  assign held_cmd_load = push_fire && !room_padded[push_engine];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_cmd_valid <= 1'b0;
+    end else if (held_cmd_load) begin
+      held_cmd_valid <= 1'b1;
+    end else if (held_cmd_valid && room_padded[held_cmd_engine]) begin
+      held_cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_cmd_load) begin
+      held_cmd <= push_cmd;
+      held_cmd_engine <= push_engine;
+    end
+  end
+
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_queue
-    assign queue_push[e] = push_fire && push_engine == ENGINE_W'(e);
+    assign queue_push[e] = room_padded[e] && ((push_fire && push_engine == ENGINE_W'(e)) || (held_cmd_valid && held_cmd_engine == ENGINE_W'(e)));
     assign queue_pop[e] = cmd_valid[e] && cmd_ready[e];
     assign queue_enable[e] = reset || queue_push[e] || queue_pop[e];
 
@@ -393,7 +422,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       .clk(queue_clock[e]),
       .reset(reset),
       .push(queue_push[e]),
-      .push_data(push_cmd),
+      .push_data(held_cmd_valid ? held_cmd : push_cmd),
       .pop(queue_pop[e]),
       .count(queue_count[e]),
       .entry(queue_entry[e])
@@ -435,6 +464,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
     if (msg.own && msg.kind != OWN_BIND) begin
       hazard = 1'b0;
+    end
+    if (direct_valid || state == S_DIRECT || held_cmd_valid || held_cmd_load) begin
+      hazard = 1'b1;
     end
   end
 
@@ -484,6 +516,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
         end
       end
       if (push_fire && push_engine == ENGINE_W'(e) && push_cmd.op != CMD_BIND && push_cmd.op != CMD_UNBIND && push_cmd.level == notice[e].level) begin
+        engine_in_use[e] = 1'b1;
+      end
+      if (held_cmd_valid && held_cmd_engine == ENGINE_W'(e) && held_cmd.op != CMD_BIND && held_cmd.op != CMD_UNBIND && held_cmd.level == notice[e].level) begin
         engine_in_use[e] = 1'b1;
       end
       if (engine_level_valid[e] && engine_level[e] == notice[e].level) begin
@@ -602,7 +637,6 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   // notices only while it is open.
   assign push_more = (w_removal || w_bind) && (|cand_more_valid);
   assign more_wait = more_busy || (state != S_IDLE && (w_removal || w_bind) && map_many);
-  assign enqueue_ok = room_padded[dec_engine];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -651,7 +685,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
 
   assign map_search_start = (add_decide && add_level_ok && add_node_ok && !map_direct_ok) || (state == S_BIND_DECIDE && slot_now.state == SLOT_FREE && !order_hit_any && !map_direct_ok);
 
-  assign commit_fire = state == S_ADD_COMMIT && room_padded[dec_engine] && (!dec_new || level_req_ready);
+  assign commit_fire = state == S_ADD_COMMIT && (!dec_new || level_req_ready);
   assign map_insert_start = commit_fire || state == S_OWN_COMMIT;
   assign map_insert_engine = state == S_OWN_COMMIT ? OWN_ENGINE : dec_engine;
   assign map_insert_node = state == S_OWN_COMMIT ? {2'b00, w_slot} : dec_node;
@@ -665,7 +699,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     if (check_lookup && w_removal && row_match && row_has_candidate && row_room) begin
       push_fire = 1'b1;
       push_engine = row_engine;
-    end else if (state == S_ENQUEUE && enqueue_ok) begin
+    end else if (state == S_ENQUEUE) begin
       push_fire = 1'b1;
     end else if (commit_fire) begin
       push_fire = 1'b1;
@@ -723,7 +757,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       claim_valid = 1'b1;
       claim.engine_valid = 1'b1;
       claim.add = 1'b1;
-    end else if (state == S_ENQUEUE && enqueue_ok && w_bind) begin
+    end else if (state == S_ENQUEUE && w_bind) begin
       claim_valid = 1'b1;
       claim.store_scr = 1'b1;
       claim.state = SLOT_BINDING;
@@ -739,7 +773,20 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
     end
   end
 
-  assign direct_valid = state == S_DIRECT;
+  // A direct answer is held here until the own table takes it, and the window stays open for
+  // notices meanwhile. The own table takes it only once its job in progress has finished, and
+  // that job can need the window to take its map-clear notices first. Messages wait outside
+  // while the answer is held, so w_slot, w_seq and direct_kind hold still.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      direct_valid <= 1'b0;
+    end else if (state == S_DIRECT) begin
+      direct_valid <= 1'b1;
+    end else if (direct_ready) begin
+      direct_valid <= 1'b0;
+    end
+  end
+
   assign direct.kind = direct_kind;
   assign direct.slot = w_slot;
   assign direct.seq = w_seq;
@@ -760,7 +807,7 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
       S_ADD_COMMIT: begin
         // New level, linked at the head of its bucket. The own count is left alone, since
         // the own table may still owe the row's previous level a decrement.
-        level_req_valid = dec_new && room_padded[dec_engine];
+        level_req_valid = dec_new;
         level_req.row = dec_level;
         level_req.mask = ~(64'h7F << ROW_OWN);
         level_req.wdata[ROW_VALID] = 1'b1;
@@ -823,8 +870,9 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
   end
 
   // Level row as returned, with flags for any map hit of the row's engine and for room in its
-  // queue. Only the window pushes into a queue, so room seen here still holds when the removal
-  // is enqueued, and the end of a removal needs no compare or queue lookup.
+  // queue. Only the window pushes into a queue while a message is in it, so room seen here still
+  // holds when the removal is enqueued, and the end of a removal needs no compare or queue
+  // lookup.
   always_comb begin
     row_candidate_any = 1'b0;
     for (int way = 0; way < 8; way++) begin
@@ -1017,21 +1065,17 @@ module qrt_dispatch #(parameter int N_ENGINES = 6) (
           end
         end
         S_ENQUEUE: begin
-          if (enqueue_ok) begin
-            state <= S_IDLE;
-            if (notice_take) begin
-              state <= notice_state;
-              walk_purpose <= WALK_READ_EMPTY;
-            end else if (msg_take) begin
-              state <= entry_state;
-              walk_purpose <= WALK_LOOKUP;
-            end
+          state <= S_IDLE;
+          if (notice_take) begin
+            state <= notice_state;
+            walk_purpose <= WALK_READ_EMPTY;
+          end else if (msg_take) begin
+            state <= entry_state;
+            walk_purpose <= WALK_LOOKUP;
           end
         end
         S_DIRECT: begin
-          if (direct_ready) begin
-            state <= S_IDLE;
-          end
+          state <= S_IDLE;
         end
         S_CLEAR: begin
           if (notice_empty && !level_in_use) begin
