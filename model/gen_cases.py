@@ -1164,6 +1164,7 @@ def case_hazards(engines):
     bound_slot_then_alias(case, ids)
     level_kept_for_missed_removal(case, ids)
     pending_clears_behind_direct_answer(case, ids)
+    command_held_behind_own_job(case, ids)
     return case
 
 
@@ -1289,6 +1290,87 @@ def pending_clears_behind_direct_answer(case, ids):
             case.add(late, BID, 5000, 30)
             records = case.bind(50, late)
             assert record_slots(records, LIVE) == [50]
+    case.read_counters()
+
+
+def command_held_behind_own_job(case, ids):
+    """Messages for engine 0 queue up behind a long own-table job at its level while five adds
+    bind pending slots on engines 1 to 5."""
+    model = case.model
+    variants = (
+        # messages for engine 0 after the adds, last one a new level, gaps after the reduce
+        ("reduce", False, (15, 35)),
+        ("delete", False, (20, 40)),
+        ("unbind", False, (20, 40)),
+        ("reduce", True, (10, 30)),
+    )
+    for kind, new_level, gaps in variants:
+        for gap in gaps:
+            case.reset("core", 50)
+            case.comment("Level L at bid 5000 on engine 0 with 38 orders, the first 30 bound to slots\n"
+                         "0 to 29, and slots 59 to 63 pending on IDs A to E")
+            level = [ids.fresh() for _ in range(38)]
+            for order_id in level:
+                case.add(order_id, BID, 5000, 10)
+
+            # Sixty orders on each of engines 1 to 5 leave engine 0 with the most free nodes, so
+            # the new level at bid 7000 goes there
+            if new_level:
+                case.comment("Asks 6001 to 6005 with 60 orders each on engines 1 to 5")
+                for index in range(5):
+                    for _ in range(60):
+                        case.add(ids.fresh(), ASK, 6001 + index, 10)
+                    assert model.level(ASK, 6001 + index).engine == 1 + index
+
+            for slot in range(30):
+                case.bind(slot, level[slot])
+            pending = [ids.fresh() for _ in range(5)]
+            for index, order_id in enumerate(pending):
+                case.bind(59 + index, order_id)
+            case.drain()
+
+            if new_level:
+                then = "three reduces at L and an add that opens bid 7000 on engine 0"
+            else:
+                then = "six %ss %s" % (kind, "of slots 0 to 5" if kind == "unbind" else "at L")
+            case.comment("A reduce at L starts an own-table job over 30 slots, and %d cycles later\n"
+                         "the adds of A to E go to asks 6001 to 6005 on engines 1 to 5, each binding\n"
+                         "its slot and queueing a map clear in the own table. Engine 0's queue fills\n"
+                         "with %s, back to back" % (gap, then))
+
+            # Strict mode would drain inside the burst
+            case.strict = False
+            case.reduce(level[0], 1)
+            case.idle(gap)
+            for index, order_id in enumerate(pending):
+                records = case.add(order_id, ASK, 6001 + index, 20 + index)
+                assert model.orders[order_id].engine == 1 + index
+                assert record_slots(records, LIVE) == [59 + index]
+            spare = level[30:]
+            if new_level:
+                for order_id in spare[:3]:
+                    case.reduce(order_id, 1)
+                order_id = ids.fresh()
+                case.add(order_id, BID, 7000, 5)
+                assert model.orders[order_id].engine == 0
+            elif kind == "reduce":
+                for order_id in spare[:6]:
+                    case.reduce(order_id, 1)
+            elif kind == "delete":
+                for order_id in spare[:6]:
+                    case.delete(order_id)
+            else:
+                for slot in range(6):
+                    records = case.unbind(slot)
+                    assert record_slots(records, UNBOUND) == [slot]
+            case.strict = True
+            case.drain()
+
+            case.comment("The own orders at L and at asks 6001 to 6005 follow their orders")
+            probe_level(case, BID, 5000)
+            for index in range(5):
+                records = probe_level(case, ASK, 6001 + index)
+                assert record_slots(records) == [59 + index]
     case.read_counters()
 
 
