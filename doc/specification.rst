@@ -1122,7 +1122,7 @@ Status
 
 The RTL was frozen on 23 December 2026. Later changes need a reason from a
 report, a review or a failing test. The RTL was changed after freeze in runs
-r14, r26 and r27, and the records of those runs give each change with its
+r14, r26, r27 and r29, and the records of those runs give each change with its
 reason.
 
 The outline was computed from the frozen netlist. Synthesis gives
@@ -1132,7 +1132,7 @@ die that holds it, with a 2.16 um margin and snapped to 3.24 um so that the
 height falls on the row and track grid, is 288.36 x 192.24 um (55,434 um2).
 The core is 284.04 x 187.92 um, filled to 54.3% at the floorplan. The flow
 fixes these values (``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT``). The present
-RTL fills the floorplan to 54.6% (run r29).
+RTL fills the floorplan to 54.8% (run r29).
 
 The size was planned at about 48,000 cells with six engines, from the
 plan's estimate of 9,000 um2 of standard cells. The frozen netlist has
