@@ -1165,6 +1165,7 @@ def case_hazards(engines):
     level_kept_for_missed_removal(case, ids)
     pending_clears_behind_direct_answer(case, ids)
     command_held_behind_own_job(case, ids)
+    notice_queue_full_behind_chain_walk(case, ids)
     return case
 
 
@@ -1372,6 +1373,72 @@ def command_held_behind_own_job(case, ids):
                 records = probe_level(case, ASK, 6001 + index)
                 assert record_slots(records) == [59 + index]
     case.read_counters()
+
+
+def notice_queue_full_behind_chain_walk(case, ids, gap=25, chain_levels=30, chain_bucket=0x33):
+    """Four adds bind pending slots on engines 1 to 4 behind a long own-table job, and dispatch
+    is walking a long bucket chain when the own table carries them out, so the own table's
+    map-clear notice queue fills to four."""
+    model = case.model
+    case.reset("core", 50)
+    case.comment("Level B at ask 2200 on engine 0 with 40 own orders, asks 6001 to 6004 on\n"
+                 "engines 1 to 4, %d bid levels in bucket 0x%02x, and slots 60 to 63 pending on\n"
+                 "IDs A to D, which share their four map rows with nothing else"
+                 % (chain_levels, chain_bucket))
+    busy = [ids.fresh() for _ in range(44)]
+    for order_id in busy:
+        case.add(order_id, ASK, 2200, 10)
+    for slot in range(40):
+        case.bind(slot, busy[slot])
+    assert model.level(ASK, 2200).engine == 0
+    for index in range(4):
+        case.add(ids.fresh(), ASK, 6001 + index, 10)
+        assert model.level(ASK, 6001 + index).engine == 1 + index
+    chain = []
+    for column in range(1, chain_levels + 1):
+        price = (column << 7) | (column ^ chain_bucket)
+        assert level_bucket(BID, price) == chain_bucket
+        case.add(ids.fresh(), BID, price, 10)
+        chain.append(price)
+
+    # A group whose rows are still empty, so the clears decide whether the late adds fit
+    while True:
+        low = ids.rng.getrandbits(8)
+        pending = [ids.group_member(low, 0xC3) for _ in range(4)]
+        if model.map.free_ways(scramble(pending[0])) == 8:
+            break
+    for index, order_id in enumerate(pending):
+        case.bind(60 + index, order_id)
+    case.drain()
+
+    case.comment("A reduce at B starts an own-table job over 40 slots. %d cycles later come the\n"
+                 "adds of A to D at asks 6001 to 6004, whose events wait in engines 1 to 4 for\n"
+                 "that job, and then an add at the oldest chain level, whose lookup walks all %d\n"
+                 "rows. The own table binds slots 60 to 63 during the walk, and their four map\n"
+                 "clears wait in its notice queue until the walk ends" % (gap, chain_levels))
+
+    # Strict mode would drain inside the burst
+    case.strict = False
+    case.reduce(busy[-1], 1)
+    case.idle(gap)
+    for index, order_id in enumerate(pending):
+        records = case.add(order_id, ASK, 6001 + index, 20 + index)
+        assert record_slots(records, LIVE) == [60 + index]
+    records = case.add(ids.fresh(), BID, chain[0], 10)
+    assert not records
+    case.strict = True
+    case.drain()
+
+    case.comment("Every clear was carried out: four more IDs of the group fill the rows and bind\n"
+                 "as live orders")
+    assert model.map.free_ways(scramble(pending[0])) == 4
+    late = [ids.group_member(low, 0xC3) for _ in range(4)]
+    for index, order_id in enumerate(late):
+        case.add(order_id, ASK, 6001 + index, 40 + index)
+    for index, order_id in enumerate(late):
+        records = case.bind(56 + index, order_id)
+        assert record_slots(records, LIVE) == [56 + index]
+    case.read(REG_MAP_DROPS)
 
 
 def level_refilled_at_once(case, ids):
