@@ -1089,12 +1089,18 @@ estimate, which makes a clock wire of 100 to 140 um 20 to 45 ps slower than it
 routes, so engine gates balanced on it came out early once routed (run r15).
 The block is then routed globally, and every tap is chosen again on the
 global-route parasitics, with only the tap nets routed again in each round.
+Before that, flop clock pins over 50 ps at SS on the global route get a relay
+buffer of their driver's type halfway along their leaf, in up to two rounds,
+with pins more than 40 um apart in separate groups. The sign-off holds flop
+clock pins to 60 ps at TT, and the command registers that sit beside
+dispatch, far from their gate, end long leaf wires.
 The SDC is then read again, so that port budgets count from the built tree,
 and setup and hold are repaired on the same global route.
 
 The timing ECO on the routed database makes three kinds of clock change, all
 with buffers of the tree's type. Clock pins over the slew limit on one net,
-and flop clock pins over 60 ps at SS, share a buffer halfway along their wire.
+and flop clock pins over 60 ps at SS, share a buffer halfway along their wire,
+one for each group of pins within 40 um.
 The sign-off holds flop clock pins to 60 ps at TT, which these leaves reach at
 about 64 ps at SS. A gate whose flops arrive more than
 20 ps ahead of the ungated mean gets a buffer in front of its clock pin. A

@@ -273,3 +273,12 @@ standard-cell area without the SRAMs.
      - 0 router violations; sign-off DRC and LVS pass
      - 17,501
      - ``r28_eco_signoff.rst``
+   * - r29
+     - dispatch waits outside its window (command and answer holding registers, overflow register), bucket-head index from flops, own-table mirrors kept apart in synthesis, clock-pin relays in the tree stage; rebuild from synthesis to detailed route (slack from our own timing of the extracted route with the sign-off SDCs)
+     - -48.4
+     - -1.12
+     - -8.4
+     - 0
+     - 0 router violations; DRC not run
+     - 17,370
+     - ``r29_window_holds_rebuild.rst``

@@ -9,38 +9,41 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Final database of run r28, after the timing ECO: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r28_layout.png)
+![Detailed-routed database of run r29, before the timing ECO: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r29_layout.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model, with 99% line and branch
-coverage. The current layout is run r28 (commit 98b3531), which is r27's
-layout of this RTL after the timing ECO.
+coverage. The layout of this RTL is run r29 (commit 41154b6), built from
+synthesis through detailed routing. Its timing ECO, finish stage and sign-off
+have not run yet, so the sign-off figures below are those of r28, the layout
+of the RTL before r29's changes, where the table says so.
 
-The whole sign-off run on r28's final database reads SIGNOFF FAIL: 23 checks
-pass, among them the bench on the final netlist, equivalence, crossings,
-routing, DRC, LVS and IR drop. What is open:
+On r29 so far:
 
-* `slack`: setup misses by 14.9 ps at SS on 2 endpoints, both at the end of
-  dispatch's bucket-head write decision (from the state register through a
-  128-way head select and the freed-level compare). Hold passes in both modes
-  with 10.3 ps at FF.
-* `clocks`: 17 command-register clock pins of engines 3 and 5 are over the
-  60 ps clock-pin slew that the check allows at TT (worst 110.4 ps).
-* `rtl`: 9 registers of the own table's level mirror differ from the RTL as
-  the check pairs them. Synthesis widened the 64 x 8 mirror by 32 into two
-  256-bit words, so the netlist's `mirror_level[1][0]` to `[1][7]` hold slot
-  32, and the check pairs them by name with the RTL's slot 1. The row is
-  listed as a fault of the command (`tool:`). No own check stands in yet, and
-  the bench passes on the same netlist.
-* `electrical` failed only on a pending row that no longer matched a miss.
-  No pin is over the 200 ps slew limit, and the row is removed.
-* `faults`: two planted faults cannot be judged while the own utilization
-  and clock checks fail on the clean database.
+* Setup and hold, routed, before the ECO: our own timing of the extracted
+  route with the sign-off's functional SDC at SS and FF reads setup -48.4 ps
+  (at `u_dispatch.more_busy`, the overflow register's lend decision), TNS
+  -1.12 ns, and hold -8.4 ps. The bucket-head write decision, r28's worst
+  path, reads +56.4 ps (-61.8 ps on r27's route before its ECO).
+* Clock tree, routed: no flop clock pin is over 60 ps at SS (worst 47.0 ps).
+  The own clock check reads `clk_core` skew 110.0 ps at SS and 87.4 ps at FF
+  against 80, insertion 317.0 to 427.0 ps and SRAM lead 36.4 to 68.0 ps.
+* `rtl`: the own table's mirrors keep their RTL names through synthesis, and
+  the check passes on r29's placed netlist (7 of 7 items, 2 of 52,411 compare
+  points on 20,000 random cycles), run with a copy of the configuration that
+  names `3_place.odb`. The final netlist is not checked yet.
+* Utilization: 54.78% at the floorplan by the Specification's measure,
+  without tap cells, against 54% +/- 1.
+* Detailed routing: 0 violations after 5,680 s at 14 threads (1,063,483 um
+  of wire, 1,556,664 vias, 48.6 GB peak). SLVT share 4.75% and hold buffers
+  1.30% of cell area on the routed database.
 
-Of the project's own checks, the `clk_core` skew is 84.4 ps at SS against 80
-(62.0 ps at FF), and the floorplan utilization of the present RTL is 55.32%
-with the tap cells counted, against 54% +/- 1. The rest pass, the scan shift
-simulation through all 16 chains included.
+The last whole sign-off run, on r28's final database, read SIGNOFF FAIL with
+23 checks passed, routing, DRC, LVS and IR drop among them. It failed
+`slack` (setup -14.9 ps at SS at the end of dispatch's bucket-head write
+decision), `clocks` (17 command-register clock pins over 60 ps at TT),
+`rtl` (the widened mirror) and `faults`. Every open item stands in
+`signoff/pending` with its figure.
 
 Every flop is timed in the shift mode. The shift constraints hold `scan_en`
 at the scan flops, because OpenSTA passes no clock through a clock gate whose
@@ -51,41 +54,40 @@ The B0 ECO ran on r28's final database. It changed 0.82% of the cells, the
 route is clean, and SRAMs, clock cells and the grid are unchanged, but 36
 clock nets came out with other wires than in A0 and 15 data pins stay over
 B0's 140 ps at SS, the worst at port `scan_out[5]` (167.7 ps). Its sign-off
-reads setup -26.3 ps at SS on 3 endpoints, the same bucket-head decision
-first, and hold +5.2 ps at FF with B0's 10 ps uncertainty. It ends SIGNOFF
-FAIL with 23 checks passed (routing, DRC and LVS among them). `make handoff`
-wrote the views of both revisions from r28, the Liberty views from each
-revision's functional SDC, so `scan_en` has no timing arc in them. Every open
-item stands in `signoff/pending` with its figure.
+read setup -26.3 ps at SS and hold +5.2 ps at FF with B0's 10 ps
+uncertainty, SIGNOFF FAIL with 23 checks passed. `make handoff` wrote the
+views of both revisions from r28, the Liberty views from each revision's
+functional SDC, so `scan_en` has no timing arc in them. B0 has not run on
+r29.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput, engines x cycles per message | at most 48 | 6 x 7.11 = 42.7 | signoff `bench` figures, RTL of r27 (commit 40947cc) | met in RTL simulation |
-| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `bench` figures, RTL of r27 (commit 40947cc) | met in RTL simulation |
-| Bench runs against the model | all pass | 11 of 11 | signoff `bench`, RTL of r27 (commit 40947cc) | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.1% branches | signoff `coverage`, RTL of r27 (commit 40947cc) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, RTL of r27 (commit 40947cc) | met; survivors 19 and 91 as in r14, and 26, which the r27 record shows to change no output |
-| Cells | planned 137,000, at most 205,500 | 116,114 after synthesis, 104,321 without buffers and ties | signoff `size`, r28 netlist (commit 98b3531) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Setup at SS, 1.111 ns | slack at least 0 | func: -14.9 ps on 2 endpoints, TNS -16.6 ps, u_dispatch.state[0] to u_dispatch.held_write and to u_dispatch.state[1]; shift, every flop timed: +762.6 ps | signoff run, r28 (commit 98b3531) | open |
-| Hold at SS and FF | slack at least 0 | +10.3 ps at FF, +20.5 ps at TT, +28.1 ps at SS, func and shift with every flop timed | signoff run, r28 (commit 98b3531) | met |
-| Max transition | 200 ps | no pin over at SS, TT or FF (worst port scan_out[5] at 198.2 ps, SS) | signoff run, r28 (commit 98b3531) | met |
-| Clock-pin slew at TT (sign-off `clocks`) | 60 ps | 17 pins over, worst 110.4 ps at g_engine[3].u_engine.command_scr[43]/CLK, all command registers of engines 3 and 5 | signoff run, r28 (commit 98b3531) | open |
-| Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan | 288.36 x 192.24 um; 55.32% at the floorplan with the tap cells counted (54.84% without them, the floorplan stage's figure), 58.07% final | own check, r28 (commit 98b3531) | open: the r27 repairs added 0.59 points |
-| SLVT share of cells | at most 32% | 3.35% (4,244 of 126,718 cells) | own check, r28 (commit 98b3531) | met |
-| Hold buffers | under 8% of cell area | 1.84% (4,363 buffers, 318.1 of 17,249.3 um2) | own check, r28 (commit 98b3531) | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 84.4 ps (FF: 62.0 ps), 308.3 to 392.6 ps, 31.8 to 75.1 ps; r25: 130.4 ps, r27 before the ECO: 116.3 ps | own check, r28 (commit 98b3531) | open (insertion and SRAM lead met) |
-| Scan chains | 16, balanced, shift through all | 15 x 1,088 to 1,089 and 1 x 58 (16,387 flops); the shift simulation passes through every chain (2,278 shift cycles) | own check, r28 final netlist (commit 98b3531) | met |
-| Four-state reset simulation | no unknown control output | passes | own check, RTL of r27 (commit 40947cc) | met |
-| Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r28 (commit 98b3531) | met |
-| Equivalence, structure, crossings | pass | pass | signoff, r28 (commit 98b3531) | met |
-| Netlist against RTL | proved equal | 9 of 17,171 registers differ as the check pairs them (u_own_table.mirror_level[1][0] to [1][7], slot_set[1]), 8 without a partner (mirror_level[0][8] to [0][15]); r11 was equal | signoff `rtl`, r28 (commit 98b3531) | open (`tool:`): the check pairs the widened mirror's words with the RTL's slots by name |
-| Static IR drop per rail | at most 3% | 2.45% VDD, 2.70% VSS | signoff `ir`, r28 (commit 98b3531) | met |
-| Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 127,138 signal nets; DRC and LVS pass | signoff, r28 (commit 98b3531) | met |
-| B0 forecast | well inside 6% of cells | 0.01% of cells at SS and at FF (0 endpoints under 10 ps of hold, 17 and 7 data nets over 140 ps); r25: about 0.03% | own script, r28 (commit 98b3531) | recorded |
-| A0 timing ECO on the routed database | every miss repaired | r28: first round 1,150 cells (a later clock for held_write, 632 hold buffers), estimate +2.2 ps, routed -77.5 ps; second round 68 cells (seven more later clocks), estimate +10.7 ps; routers 34 and 28 min, 0 violations, 47.8 GB peak; the sign-off figures above | `make finish`, r28 (commit 98b3531) | open: setup -14.9 ps |
-| B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%: 981 added, 57 resized), route clean (45 min), SRAMs, clock cells and grid unchanged; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS (worst port scan_out[5], 167.7 ps); sign-off setup -26.3 ps at SS on 3 endpoints, hold +5.2 ps at FF; SLVT 3.38%, hold buffers 1.83% | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open |
+| Throughput, engines x cycles per message | at most 48 | 6 x 7.10 = 42.6 | signoff `bench` figures, RTL of r29 (commit 3c17643) | met in RTL simulation |
+| Rank latency, one own order, no contention | at most 96 cycles | 56 cycles | signoff `bench` figures, RTL of r29 (commit 3c17643) | met in RTL simulation |
+| Bench runs against the model | all pass | 11 of 11 | signoff `bench`, RTL of r29 (commit 3c17643) | met |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff `coverage`, RTL of r29 (commit 3c17643) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, RTL of r29 (commit 3c17643) | met; survivors 19, 26 and 91 as on r27's RTL |
+| Four-state reset simulation | no unknown control output | passes | own check, RTL of r29 (commit 3c17643) | met |
+| Cells | planned 137,000, at most 205,500 | 114,835 after synthesis (r29); r28's netlist: 116,114, 104,321 without buffers and ties | Yosys, r29 (commit 41154b6); signoff `size`, r28 (commit 98b3531) | met on r28 (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
+| Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan, without tap cells | 288.36 x 192.24 um; 54.78% at the floorplan | own check, r29 (commit 41154b6) | met |
+| Setup at SS, 1.111 ns | slack at least 0 | r29 routed, before the ECO, our own timing of the extracted route: -48.4 ps at u_dispatch.more_busy, TNS -1.12 ns; r28 sign-off: func -14.9 ps on 2 endpoints (u_dispatch.state[0] to held_write and to state[1]), shift +762.6 ps | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | open |
+| Hold at SS and FF | slack at least 0 | r29 routed, before the ECO: -8.4 ps; r28 sign-off: +10.3 ps at FF, +20.5 ps at TT, +28.1 ps at SS, func and shift with every flop timed | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | met on r28 |
+| Max transition | 200 ps | r29 routed, before the ECO: 74 pins over at SS (worst 374.1 ps), which the ECO's relays take; r28: no pin over at SS, TT or FF (worst port scan_out[5] at 198.2 ps, SS) | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | met on r28 |
+| Clock-pin slew at TT (sign-off `clocks`) | 60 ps | r29 routed: no flop clock pin over 60 ps at SS (worst 47.0 ps), not yet checked at TT by the sign-off; r28: 17 pins over, worst 110.4 ps at g_engine[3].u_engine.command_scr[43]/CLK | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | open until r29's sign-off |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | r29 routed, before the ECO: 110.0 ps (FF: 87.4 ps), 317.0 to 427.0 ps, 36.4 to 68.0 ps; r28 after its ECO: 84.4 ps (FF: 62.0 ps), 308.3 to 392.6 ps, 31.8 to 75.1 ps | own check, r29 route (commit 41154b6) and r28 (commit 98b3531) | open |
+| SLVT share of cells | at most 32% | r29 routed: 4.75% (6,038 of 127,168 cells); r28: 3.35% | own check, r29 route (commit 41154b6) and r28 (commit 98b3531) | met |
+| Hold buffers | under 8% of cell area | r29 routed: 1.30% (3,105 buffers, 226.4 of 17,370.3 um2); r28: 1.84% | own check, r29 route (commit 41154b6) and r28 (commit 98b3531) | met |
+| Scan chains | 16, balanced, shift through all | r29: 15 x 1,100 to 1,101 and 1 x 58 (16,561 flops); r28: the shift simulation passes through every chain (16,387 flops) | flow, r29 (commit 41154b6); own check, r28 (commit 98b3531) | met on r28 |
+| Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r28 (commit 98b3531) | met on r28 |
+| Equivalence, structure, crossings | pass | pass | signoff, r28 (commit 98b3531) | met on r28 |
+| Netlist against RTL | proved equal | r29 placed netlist: 7 of 7 items pass (2 of 52,411 points on random cycles); r28: 9 of 17,171 registers differ (the widened mirror) | signoff `rtl`, r29 `3_place.odb` (commit 41154b6), r28 (commit 98b3531) | open until r29's final netlist is checked |
+| Static IR drop per rail | at most 3% | 2.45% VDD, 2.70% VSS | signoff `ir`, r28 (commit 98b3531) | met on r28 |
+| Routing, DRC, LVS | clean | r29: 0 router violations, DRC and LVS not run; r28: 0 opens, 0 shorts and 0 violations, DRC and LVS pass | flow, r29 (commit 41154b6); signoff, r28 (commit 98b3531) | met on r28 |
+| B0 forecast | well inside 6% of cells | 0.01% of cells at SS and at FF | own script, r28 (commit 98b3531) | recorded |
+| A0 timing ECO on the routed database | every miss repaired | r28: two rounds, 1,150 and 68 cells, routers 34 and 28 min, 0 violations; setup -14.9 ps after it | `make finish`, r28 (commit 98b3531) | not run on r29 |
+| B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%), route clean; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS; sign-off setup -26.3 ps, hold +5.2 ps | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open; not run on r29 |
 
 The runs are described in `runs/`. Sign-off figures come from
 `signoff run signoff/qrt.toml` on the final database with extracted parasitics,
@@ -111,7 +113,9 @@ the sign-off run and the B0 repair of r28, it took 1,757 s (synthesis 485 s,
 floorplan 144 s, global placement 921 s, legalisation 32 s, the floorplan
 check 19 s and `--early` 156 s), while the other branches ended within 7
 minutes (mutants 396 s, unit testbenches 161 s). That is over the 20-minute
-aim.
+aim. A dry run of commit 3c17643 on 6 cores (4 for the flow), beside the
+tree stage of r29, passed every branch in 2,155 s (mutants 1,173 s on 2
+cores).
 Global placement is most of it, since its routability mode estimates the
 routing twelve times on 118,000 cells. CI calls it from `.ci/run`.
 
