@@ -1106,10 +1106,9 @@ about 64 ps at SS. A gate whose flops arrive more than
 20 ps ahead of the ungated mean gets a buffer in front of its clock pin. A
 flop that misses setup by more than 20 ps gets one or more buffers in front of
 its own clock pin, as far as its output paths and its input hold allow, and
-never later than the latest ``clk_core`` flop. On run r28 this delays
-``u_dispatch.held_write`` by 49.4 ps. That flop captures the bucket-head write
-decision, which takes 1,005 ps of logic from dispatch's state, while its
-outputs have 400 ps to spare.
+never later than the latest ``clk_core`` flop. On run r28 this delayed
+``u_dispatch.held_write``, the capture of the bucket-head write decision, by
+49.4 ps.
 
 The project's own clock check holds the tree to these figures, measured on the
 routed database with extracted parasitics, one corner at a time.
