@@ -214,6 +214,25 @@ Skew at SS, before the ECO    116.3 ps            110.0 ps
 Floorplan utilization         54.84%              54.78%
 ============================  ==================  ====================
 
+ECO repair trial
+================
+
+The ECO's first repair round (``flow/eco_repair.tcl`` of commit ``41154b6``)
+ran once on the extracted route in a session of its own, without its route,
+so that its clock steps ran on a real database. It relayed three clock leaf
+groups, gave seven flops a later clock (``u_dispatch.more_busy`` one buffer,
+26.3 ps), and on its estimate ended at::
+
+    final |       0 |    195 |       20 |      0 |    60 |    +0.0% |  -33.157 |  -104028.4 |      -33.2 |      6 | feed_ready
+    worst slack max -33.16
+    worst slack min 15.00
+
+Every endpoint but port ``feed_ready`` met setup there. That port's path
+starts at the core reset synchroniser, whose clock arrives 404 ps after the
+edge, and leaves 359 ps after the 65% output budget, so neither a later
+capture clock nor more buffering reaches it. The trial's database is not
+used further; the ECO stage starts again from the route.
+
 Not run and open
 ================
 
