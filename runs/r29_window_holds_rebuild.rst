@@ -228,10 +228,10 @@ groups, gave seven flops a later clock (``u_dispatch.more_busy`` one buffer,
     worst slack min 15.00
 
 Every endpoint but port ``feed_ready`` met setup there. That port's path
-starts at the core reset synchroniser, whose clock arrives 404 ps after the
-edge, and leaves 359 ps after the 65% output budget, so neither a later
-capture clock nor more buffering reaches it. The trial's database is not
-used further; the ECO stage starts again from the route.
+starts at the core reset synchroniser and runs through the ``core_ready``
+gate, whose net spans the block, to the west edge. A later capture clock
+cannot help a port, and the repair did not shorten the path. The trial's
+database is not used further, and the ECO stage starts again from the route.
 
 Not run and open
 ================
