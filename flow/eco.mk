@@ -33,3 +33,11 @@ export ECO_LATE_CAPTURE_MISS = 20
 # The sign-off holds them to 60 ps at TT, which these leaves reach at about
 # 64 ps at SS.
 export ECO_CLOCK_PIN_SLEW = 60
+
+# An output port that misses setup on the extracted wires, with its last
+# logic gate further than this (um) from the port, gets a copy of the gate
+# beside the port. r29's feed_ready gate sat 217 um from its port.
+export ECO_PORT_GATE_DISTANCE = 100
+# Inputs of such a copy get a repeater every so many um: on r29's route a
+# BUFx12f drove 83 um of wire to a 48 ps slew and 133 um to 106 ps.
+export ECO_PORT_REPEATER_SPACING = 70

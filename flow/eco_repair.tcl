@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(QRT_FLOW)/slew_relay.tcl
+source $::env(QRT_FLOW)/port_gate.tcl
 source $::env(QRT_FLOW)/common.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -334,6 +335,17 @@ dict for {name entry} $capture_flops {
   }
   puts [format "ECO: %s gets %d %s in front of its clock pin, %.1f ps later" $name $count $clock_master $added]
 }
+
+# Output ports that miss setup behind a far gate get a copy of the gate
+# beside the port (flow/port_gate.tcl). Path ends are read out first.
+set port_misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set end_name [get_full_name [get_property $path endpoint]]
+  if {[string first / $end_name] < 0} { lappend port_misses $end_name }
+}
+set port_nets [port_gate_copies $block [lsort -unique $port_misses] $::env(ECO_PORT_GATE_DISTANCE) \
+  $::env(ECO_PORT_REPEATER_SPACING) $prefix]
+if {[llength $port_nets]} { estimate_edited $spef [concat $clock_leaf_nets $port_nets] }
 
 report_state "before repair: extracted wires over the route estimate"
 

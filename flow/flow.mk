@@ -36,7 +36,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/common.tcl flow/cts_prepare.t
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/detail_route.mk
 FINISH_INPUTS = $(FLOW_STAMPS)/eco flow/finish.mk flow/final_prepare.tcl
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.mk flow/eco_extract.tcl flow/eco_repair.tcl flow/slew_relay.tcl flow/eco_access.tcl \
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.mk flow/eco_extract.tcl flow/eco_repair.tcl flow/slew_relay.tcl flow/port_gate.tcl flow/eco_access.tcl \
 	flow/eco_route.tcl
 
 # Stage runner: $(1) stage, $(2) input files, $(3) settings, $(4) commands.
