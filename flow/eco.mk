@@ -21,6 +21,19 @@ ECO2_SETUP_MARGIN ?= 10
 ECO2_HOLD_MARGIN ?= 10
 ECO2_SLEW_MARGIN ?= 10
 
+# A third round repairs on the second round's route where that still misses.
+# From this round on, an SRAM whose inputs miss setup by more than
+# ECO_LATE_CAPTURE_MISS may get a later clock, as long as its lead over the
+# mean flop arrival at SS stays at least ECO_SRAM_LEAD_MIN ps (the
+# Specification holds it to 30 ps). On r30 the second round's route left the
+# level table's address inputs at -39.8 ps, behind 943 ps of arbitration and
+# address logic from the engines' level requests.
+ECO3_SETUP_MARGIN ?= 10
+ECO3_HOLD_MARGIN ?= 10
+ECO3_SLEW_MARGIN ?= 10
+export ECO_SRAM_CLOCK_ROUND = 3
+export ECO_SRAM_LEAD_MIN = 35
+
 # A clock gate whose flops arrive on average this much (ps) before the
 # ungated flops gets a delay buffer at its clock pin.
 export GATE_EARLY_LIMIT = 20

@@ -336,6 +336,94 @@ dict for {name entry} $capture_flops {
   puts [format "ECO: %s gets %d %s in front of its clock pin, %.1f ps later" $name $count $clock_master $added]
 }
 
+# SRAM clocks, from the round ECO_SRAM_CLOCK_ROUND on
+# A macro whose inputs still miss setup by more than ECO_LATE_CAPTURE_MISS
+# after the earlier rounds gets buffers of the tree's type in front of its
+# clock pin, one at a time. Its lead over the mean clk_core flop arrival at
+# SS stays at least ECO_SRAM_LEAD_MIN (the Specification's 30 ps and a
+# margin), its outputs keep the setup margin, and a buffer that takes an
+# input's hold slack under the hold margin is taken out again. On r30's final
+# database the level table's address inputs missed by up to 39.8 ps behind
+# the engines' level-request arbitration, with the macro's clock 60.5 ps
+# ahead of the flops, 380.7 ps of setup slack on its outputs and 31.4 ps of
+# hold at FF on its inputs.
+proc iterm_pin {iterm} {
+  return [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc macro_pin_slack {inst direction kind} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {$direction eq "output" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    set slack [get_property [iterm_pin $iterm] $kind]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+if {$round >= $::env(ECO_SRAM_CLOCK_ROUND)} {
+  set flop_arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![flop_master [$inst getMaster]] || [clock_domain $inst] ne "clk_core"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < $period} { lappend flop_arrivals $arrival }
+  }
+  set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_iterm [$inst findITerm clk]
+    if {$clock_iterm eq "NULL" || [clock_domain $inst] ne "clk_core"} continue
+    set input_slack [macro_pin_slack $inst input slack_max]
+    if {$input_slack >= -$::env(ECO_LATE_CAPTURE_MISS)} continue
+    set clock_pin [iterm_pin $clock_iterm]
+    set start_arrival [get_property $clock_pin arrival_max_rise]
+    set lead_room [expr {$flop_mean - $start_arrival - $::env(ECO_SRAM_LEAD_MIN)}]
+    set output_room [expr {[macro_pin_slack $inst output slack_max] - $::env(ECO_SETUP_MARGIN)}]
+    set allowed [tcl::mathfunc::min $lead_room $output_room]
+    set needed [expr {$::env(ECO_SETUP_MARGIN) - $input_slack}]
+    puts [format "ECO: macro %s inputs miss setup by %.1f ps, clock delay allowed %.1f ps (lead %.1f ps, outputs %.1f), hold %.1f ps" \
+      [$inst getName] [expr {-$input_slack}] $allowed [expr {$flop_mean - $start_arrival}] $output_room \
+      [macro_pin_slack $inst input slack_min]]
+    set added 0.0
+    set step 25.0
+    for {set count 0} {$count < 4 && $added < $needed && $added + $step <= $allowed} {incr count} {
+      set leaf_net [$clock_iterm getNet]
+      lassign [$clock_iterm getAvgXY] found x y
+      set buffer_name ${prefix}_macro_delay_$clock_buffers
+      insert_buffer -buffer_cell $clock_master -net [$leaf_net getName] -load_pins [list [get_full_name $clock_pin]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name -net_name ${prefix}_macro_delay_net_$clock_buffers
+      set new_net [$clock_iterm getNet]
+      est::estimate_parasitic_net [get_nets [$leaf_net getName]]
+      est::estimate_parasitic_net [get_nets [$new_net getName]]
+      set hold [macro_pin_slack $inst input slack_min]
+      if {$hold < $::env(ECO_HOLD_MARGIN)} {
+        # The buffer goes again: the macro pin returns to its leaf
+        set buffer [[lindex [lmap t [$new_net getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getInst]
+        $clock_iterm disconnect
+        $clock_iterm connect $leaf_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        est::estimate_parasitic_net [get_nets [$leaf_net getName]]
+        puts [format "ECO: macro %s: a further buffer would leave %.1f ps of hold, taken out" [$inst getName] $hold]
+        break
+      }
+      incr clock_buffers
+      lappend clock_leaf_nets [$leaf_net getName] [$new_net getName]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      set step [expr {$arrival - $start_arrival - $added}]
+      set added [expr {$arrival - $start_arrival}]
+    }
+    puts [format "ECO: macro %s gets %d %s in front of its clock pin, %.1f ps later, inputs now %.1f ps, hold %.1f ps" \
+      [$inst getName] $count $clock_master $added [macro_pin_slack $inst input slack_max] \
+      [macro_pin_slack $inst input slack_min]]
+  }
+}
+
 # Output ports that miss setup behind a far gate get a copy of the gate
 # beside the port (flow/port_gate.tcl). Path ends are read out first.
 set port_misses {}

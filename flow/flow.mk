@@ -133,11 +133,11 @@ endef
 # those wires into 5_2_eco_placed.odb, then pin access and the route of the
 # changed nets into 5_2_eco.odb, and fill into 5_route.odb, which the finish
 # stage reads. A second round does the same on the first round's route where
-# its extraction still shows a miss (flow/eco.mk). Its routing needs the
+# its extraction still shows a miss, and a third on the second's (flow/eco.mk). Its routing needs the
 # machine's memory, like the route stage.
 include flow/eco.mk
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO2_SLEW_MARGIN),\
+	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO2_SLEW_MARGIN) $(ECO3_SETUP_MARGIN) $(ECO3_HOLD_MARGIN) $(ECO3_SLEW_MARGIN),\
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract \
 	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef && \
@@ -158,8 +158,28 @@ eco: route
 	  if [ -f $(FLOW_RESULTS)/5_2_eco2_placed.odb ]; then \
 	    cp $(FLOW_RESULTS)/eco_rerouted_nets.txt $(FLOW_RESULTS)/eco1_rerouted_nets.txt && \
 	    $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
-	      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco2_placed.odb,5_2_eco2); \
+	      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco2_placed.odb,5_2_eco2) && \
+	    $(call eco_round_3); \
 	  fi)
+
+# The third round, only after a second: SRAM clocks may be delayed there
+# (flow/eco.mk)
+define eco_round_3
+  rm -f $(FLOW_RESULTS)/5_2_eco3_placed.odb && \
+  $(ORFS) NUM_CORES=$(ECO_CORES) run \
+    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco3_extract \
+    ECO_INPUT=5_2_eco.odb ECO_SPEF=eco3_extracted.spef && \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
+    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco3_repair ECO_ROUND=3 \
+    ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) \
+    ECO_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
+    ECO_INPUT=5_2_eco.odb ECO_SPEF=eco3_extracted.spef ECO_OUTPUT=5_2_eco3_placed.odb && \
+  if [ -f $(FLOW_RESULTS)/5_2_eco3_placed.odb ]; then \
+    cp $(FLOW_RESULTS)/eco_rerouted_nets.txt $(FLOW_RESULTS)/eco2_rerouted_nets.txt && \
+    $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
+      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco3_placed.odb,5_2_eco3); \
+  fi
+endef
 
 # Final database, netlist, SPEF and GDS
 finish: eco
