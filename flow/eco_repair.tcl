@@ -351,6 +351,16 @@ proc iterm_pin {iterm} {
   return [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
+# clock_domain of flow/common.tcl for a macro's clock pin, which is not CLK
+proc macro_clock_domain {iterm} {
+  set source [net_source [$iterm getNet]]
+  if {[lindex $source 0] eq "port"} { return [lindex $source 1] }
+  if {[lindex $source 0] eq "pin" && [string match ICG* [[[lindex $source 1] getMaster] getName]]} {
+    return [clock_domain [lindex $source 1]]
+  }
+  return ""
+}
+
 proc macro_pin_slack {inst direction kind} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
@@ -376,7 +386,7 @@ if {$round >= $::env(ECO_SRAM_CLOCK_ROUND)} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_iterm [$inst findITerm clk]
-    if {$clock_iterm eq "NULL" || [clock_domain $inst] ne "clk_core"} continue
+    if {$clock_iterm eq "NULL" || [macro_clock_domain $clock_iterm] ne "clk_core"} continue
     set input_slack [macro_pin_slack $inst input slack_max]
     if {$input_slack >= -$::env(ECO_LATE_CAPTURE_MISS)} continue
     set clock_pin [iterm_pin $clock_iterm]
