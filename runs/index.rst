@@ -282,3 +282,12 @@ standard-cell area without the SRAMs.
      - 0 router violations; DRC not run
      - 17,370
      - ``r29_window_holds_rebuild.rst``
+   * - r30
+     - timing ECO of r29's route (two rounds, a copy of port feed_ready's gate beside the port) and finish; whole sign-off run
+     - -39.8
+     - -0.16
+     - +10.2 (FF)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 17,481
+     - ``r30_eco_signoff.rst``

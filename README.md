@@ -9,56 +9,46 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Detailed-routed database of run r29, before the timing ECO: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r29_layout.png)
+![Final database of run r30: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r30_layout.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model, with 99% line and branch
-coverage. The layout of this RTL is run r29 (commit 41154b6), built from
-synthesis through detailed routing. Its timing ECO, finish stage and sign-off
-have not run yet, so the sign-off figures below are those of r28, the layout
-of the RTL before r29's changes, where the table says so.
+coverage. The layout of this RTL is run r30: r29's detailed route (commit
+41154b6) through the timing ECO and the finish stage of commit 20975c8. Its
+whole sign-off run read SIGNOFF FAIL with 24 checks passed, routing, DRC,
+LVS, IR drop, `electrical`, `equiv` and `gatesim` among them:
 
-On r29 so far:
+* `slack` is open: setup -39.8 ps at SS in the functional mode on 9
+  endpoints (TNS -157.4 ps), at the level table's SRAM address behind 943 ps
+  of the engines' level-request arbitration and address select, then
+  `u_dispatch.more_busy` at -14.2 ps. Every other corner and mode meets
+  setup (func +103.1 ps at TT, +143.7 ps at FF, shift +748.5 ps at SS), and
+  hold is met in both modes (+10.2 ps at FF).
+* `clocks` and `rtl` pass every item. They read FAIL only because their
+  pending rows no longer applied, and those rows are removed. The final
+  netlist is proved equal to the RTL but for 2 of 52,411 compare points,
+  which rest on 20,000 random cycles.
+* `faults` is open: the planted clock fault cannot be judged while the own
+  clock check fails on the clean database (`clk_core` skew 121.7 ps at SS
+  against 80).
 
-* Setup and hold, routed, before the ECO: our own timing of the extracted
-  route with the sign-off's functional SDC at SS and FF reads setup -48.4 ps
-  (at `u_dispatch.more_busy`, the overflow register's lend decision), TNS
-  -1.12 ns, and hold -8.4 ps. The bucket-head write decision, r28's worst
-  path, reads +56.4 ps (-61.8 ps on r27's route before its ECO).
-* Clock tree, routed: no flop clock pin is over 60 ps at SS (worst 47.0 ps).
-  The own clock check reads `clk_core` skew 110.0 ps at SS and 87.4 ps at FF
-  against 80, insertion 317.0 to 427.0 ps and SRAM lead 36.4 to 68.0 ps.
-* `rtl`: the own table's mirrors keep their RTL names through synthesis, and
-  the check passes on r29's placed netlist (7 of 7 items, 2 of 52,411 compare
-  points on 20,000 random cycles), run with a copy of the configuration that
-  names `3_place.odb`. The final netlist is not checked yet.
-* Utilization: 54.78% at the floorplan by the Specification's measure,
-  without tap cells, against 54% +/- 1.
-* Detailed routing: 0 violations after 5,680 s at 14 threads (1,063,483 um
-  of wire, 1,556,664 vias, 48.6 GB peak). SLVT share 4.75% and hold buffers
-  1.30% of cell area on the routed database.
-
-The last whole sign-off run, on r28's final database, read SIGNOFF FAIL with
-23 checks passed, routing, DRC, LVS and IR drop among them. It failed
-`slack` (setup -14.9 ps at SS at the end of dispatch's bucket-head write
-decision), `clocks` (17 command-register clock pins over 60 ps at TT),
-`rtl` (the widened mirror) and `faults`. Every open item stands in
-`signoff/pending` with its figure.
+Utilization is 54.78% at the floorplan by the Specification's measure,
+without tap cells, against 54% +/- 1, and the scan shift simulation passes
+through all 16 chains. Every open item stands in `signoff/pending` with its
+figure.
 
 Every flop is timed in the shift mode. The shift constraints hold `scan_en`
 at the scan flops, because OpenSTA passes no clock through a clock gate whose
 test enable is a constant 1, and the flow's constraint checks fail on an
 unconstrained shift endpoint.
 
-The B0 ECO ran on r28's final database. It changed 0.82% of the cells, the
-route is clean, and SRAMs, clock cells and the grid are unchanged, but 36
-clock nets came out with other wires than in A0 and 15 data pins stay over
-B0's 140 ps at SS, the worst at port `scan_out[5]` (167.7 ps). Its sign-off
-read setup -26.3 ps at SS and hold +5.2 ps at FF with B0's 10 ps
-uncertainty, SIGNOFF FAIL with 23 checks passed. `make handoff` wrote the
+B0 has not run on r30. Its last run, on r28's final database (the RTL before
+r29's changes), changed 0.82% of the cells with a clean route, SRAMs, clock
+cells and the grid unchanged, but 36 clock nets came out with other wires
+than in A0 and 15 data pins stayed over B0's 140 ps at SS, and its sign-off
+read setup -26.3 ps at SS and hold +5.2 ps at FF. `make handoff` wrote the
 views of both revisions from r28, the Liberty views from each revision's
-functional SDC, so `scan_en` has no timing arc in them. B0 has not run on
-r29.
+functional SDC, so `scan_en` has no timing arc in them.
 
 ## Targets and results
 
@@ -70,24 +60,24 @@ r29.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff `coverage`, RTL of r29 (commit 3c17643) | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, RTL of r29 (commit 3c17643) | met; survivors 19, 26 and 91 as on r27's RTL |
 | Four-state reset simulation | no unknown control output | passes | own check, RTL of r29 (commit 3c17643) | met |
-| Cells | planned 137,000, at most 205,500 | 114,835 after synthesis (r29); r28's netlist: 116,114, 104,321 without buffers and ties | Yosys, r29 (commit 41154b6); signoff `size`, r28 (commit 98b3531) | met on r28 (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan, without tap cells | 288.36 x 192.24 um; 54.78% at the floorplan | own check, r29 (commit 41154b6) | met |
-| Setup at SS, 1.111 ns | slack at least 0 | r29 routed, before the ECO, our own timing of the extracted route: -48.4 ps at u_dispatch.more_busy, TNS -1.12 ns; r28 sign-off: func -14.9 ps on 2 endpoints (u_dispatch.state[0] to held_write and to state[1]), shift +762.6 ps | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | open |
-| Hold at SS and FF | slack at least 0 | r29 routed, before the ECO: -8.4 ps; r28 sign-off: +10.3 ps at FF, +20.5 ps at TT, +28.1 ps at SS, func and shift with every flop timed | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | met on r28 |
-| Max transition | 200 ps | r29 routed, before the ECO: 74 pins over at SS (worst 374.1 ps), which the ECO's relays take; r28: no pin over at SS, TT or FF (worst port scan_out[5] at 198.2 ps, SS) | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | met on r28 |
-| Clock-pin slew at TT (sign-off `clocks`) | 60 ps | r29 routed: no flop clock pin over 60 ps at SS (worst 47.0 ps), not yet checked at TT by the sign-off; r28: 17 pins over, worst 110.4 ps at g_engine[3].u_engine.command_scr[43]/CLK | own STA session, r29 (commit 41154b6); signoff run, r28 (commit 98b3531) | open until r29's sign-off |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | r29 routed, before the ECO: 110.0 ps (FF: 87.4 ps), 317.0 to 427.0 ps, 36.4 to 68.0 ps; r28 after its ECO: 84.4 ps (FF: 62.0 ps), 308.3 to 392.6 ps, 31.8 to 75.1 ps | own check, r29 route (commit 41154b6) and r28 (commit 98b3531) | open |
-| SLVT share of cells | at most 32% | r29 routed: 4.75% (6,038 of 127,168 cells); r28: 3.35% | own check, r29 route (commit 41154b6) and r28 (commit 98b3531) | met |
-| Hold buffers | under 8% of cell area | r29 routed: 1.30% (3,105 buffers, 226.4 of 17,370.3 um2); r28: 1.84% | own check, r29 route (commit 41154b6) and r28 (commit 98b3531) | met |
-| Scan chains | 16, balanced, shift through all | r29: 15 x 1,100 to 1,101 and 1 x 58 (16,561 flops); r28: the shift simulation passes through every chain (16,387 flops) | flow, r29 (commit 41154b6); own check, r28 (commit 98b3531) | met on r28 |
-| Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r28 (commit 98b3531) | met on r28 |
-| Equivalence, structure, crossings | pass | pass | signoff, r28 (commit 98b3531) | met on r28 |
-| Netlist against RTL | proved equal | r29 placed netlist: 7 of 7 items pass (2 of 52,411 points on random cycles); r28: 9 of 17,171 registers differ (the widened mirror) | signoff `rtl`, r29 `3_place.odb` (commit 41154b6), r28 (commit 98b3531) | open until r29's final netlist is checked |
-| Static IR drop per rail | at most 3% | 2.45% VDD, 2.70% VSS | signoff `ir`, r28 (commit 98b3531) | met on r28 |
-| Routing, DRC, LVS | clean | r29: 0 router violations, DRC and LVS not run; r28: 0 opens, 0 shorts and 0 violations, DRC and LVS pass | flow, r29 (commit 41154b6); signoff, r28 (commit 98b3531) | met on r28 |
-| B0 forecast | well inside 6% of cells | 0.01% of cells at SS and at FF | own script, r28 (commit 98b3531) | recorded |
-| A0 timing ECO on the routed database | every miss repaired | r28: two rounds, 1,150 and 68 cells, routers 34 and 28 min, 0 violations; setup -14.9 ps after it | `make finish`, r28 (commit 98b3531) | not run on r29 |
-| B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%), route clean; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS; sign-off setup -26.3 ps, hold +5.2 ps | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open; not run on r29 |
+| Cells | planned 137,000, at most 205,500 | 114,823 in the synthesised netlist, 103,379 without buffers and ties; 128,139 placed in the final database | signoff `size` and `placement`, r30 (commit 20975c8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
+| Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan, without tap cells | 288.36 x 192.24 um; 54.78% at the floorplan | own check, r30 (commit 20975c8) | met |
+| Setup at SS, 1.111 ns | slack at least 0 | func -39.8 ps on 9 endpoints (TNS -157.4 ps), the level table's SRAM address behind the engines' level-request arbitration, then u_dispatch.more_busy -14.2 ps; shift +748.5 ps; TT +103.1 ps, FF +143.7 ps | signoff run, r30 (commit 20975c8) | open |
+| Hold at SS and FF | slack at least 0 | +23.2 ps at SS, +19.6 ps at TT, +10.2 ps at FF, func and shift with every flop timed | signoff run, r30 (commit 20975c8) | met |
+| Max transition | 200 ps | no pin over at SS, TT or FF (`electrical` 13 of 13 items) | signoff run, r30 (commit 20975c8) | met |
+| Clock-pin slew at TT (sign-off `clocks`) | 60 ps | every flop clock pin within it (`clocks` 16 of 17 items; the one failing item was the stale pending row, now removed) | signoff run, r30 (commit 20975c8) | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 121.7 ps (FF: 88.3 ps), 317.3 to 439.0 ps, 35.9 to 67.6 ps | own check, r30 (commit 20975c8) | open (skew) |
+| SLVT share of cells | at most 32% | 4.92% (6,301 of 128,139 cells) | own check, r30 (commit 20975c8) | met |
+| Hold buffers | under 8% of cell area | 1.52% (3,653 buffers, 266.3 of 17,480.6 um2) | own check, r30 (commit 20975c8) | met |
+| Scan chains | 16, balanced, shift through all | 15 x 1,100 to 1,101 and 1 x 58; the shift simulation passes through every chain (16,561 flops, 2,302 shift cycles) | flow, r29 (commit 41154b6); own check, r30 (commit 20975c8) | met |
+| Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r30 (commit 20975c8) | met |
+| Equivalence, structure, crossings | pass | pass | signoff, r30 (commit 20975c8) | met |
+| Netlist against RTL | proved equal | final netlist: every item passes; 2 of 52,411 compare points (u_level_table.pending_mask[52] and pending_wdata[52]) rest on 20,000 random cycles | signoff `rtl`, r30 (commit 20975c8) | met in A0; B0 not run on r30 |
+| Static IR drop per rail | at most 3% | 2.48% VDD, 2.72% VSS | signoff `ir`, r30 (commit 20975c8) | met |
+| Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 128,560 nets (1,066,243 um, 1,564,772 vias), DRC and LVS pass | signoff, r30 (commit 20975c8) | met |
+| B0 forecast | well inside 6% of cells | r28: 0.01% of cells at SS and at FF; not run on r30 | own script, r28 (commit 98b3531) | recorded on r28 |
+| A0 timing ECO on the routed database | every miss repaired | r30: two rounds, 1,165 and 85 cells, routers 37 and 32 min, 0 violations; setup -39.8 ps after it | `make finish`, r30 (commit 20975c8) | open |
+| B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%), route clean; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS; sign-off setup -26.3 ps, hold +5.2 ps | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open; not run on r30 |
 
 The runs are described in `runs/`. Sign-off figures come from
 `signoff run signoff/qrt.toml` on the final database with extracted parasitics,
@@ -129,8 +119,8 @@ which detailed routing took 2 h 6 min and global routing with its repair 1 h
 36 min, then 1 h 50 min of sign-off and 22 min of own checks. It runs outside
 CI. Detailed routing peaks at 47.5 GB, so it needs a 48 GB machine to itself.
 Run r11 had a swap file beside it, which stayed unused. The ECO stage with both rounds took
-1 h 41 min and the finish stage 11 min in run r28, whose whole sign-off run
-took 65 min at 8 cores.
+1 h 50 min and the finish stage 12 min in run r30, whose whole sign-off run
+took 77 min at 8 cores beside the B0 repair and the own checks.
 
 Other targets: `make cases` writes the test cases again, `make unit` runs
 the unit testbenches (a scratch copy of the RTL can be tested with
@@ -147,7 +137,10 @@ wires and routes again, and the finish stage reads its result. Before it
 repairs, a flop that misses setup by more than 20 ps gets buffers of the
 tree's type in front of its clock pin, as far as its output slack, its input
 hold and the latest flop arrival allow (the specification, section Clock
-trees). Where the
+trees). An output port that misses setup with its last logic gate over
+100 um away gets a copy of that gate beside the port, each input taken from
+the buffered copy of its net driven nearest the port, with repeaters every
+70 um (`flow/port_gate.tcl`; port `feed_ready` in run r30). Where the
 extraction of that route still shows a setup, hold or slew miss, the stage
 repairs and routes a second time with small margins (`flow/eco.mk`). It extracts in
 a session of its own, because extraction re-encodes the wires in memory (run
