@@ -1097,7 +1097,7 @@ dispatch, far from their gate, end long leaf wires.
 The SDC is then read again, so that port budgets count from the built tree,
 and setup and hold are repaired on the same global route.
 
-The timing ECO on the routed database makes three kinds of clock change, all
+The timing ECO on the routed database makes four kinds of clock change, all
 with buffers of the tree's type. Clock pins over the slew limit on one net,
 and flop clock pins over 60 ps at SS, share a buffer halfway along their wire,
 one for each group of pins within 40 um.
@@ -1108,7 +1108,12 @@ flop that misses setup by more than 20 ps gets one or more buffers in front of
 its own clock pin, as far as its output paths and its input hold allow, and
 never later than the latest ``clk_core`` flop. On run r28 this delayed
 ``u_dispatch.held_write``, the capture of the bucket-head write decision, by
-49.4 ps.
+49.4 ps. In the ECO's third round, which runs only where the second round's
+route still misses, an SRAM whose inputs miss setup by more than 20 ps gets a
+buffer in front of its clock pin in the same way, as long as its lead stays
+at least 35 ps, its outputs keep their setup margin and its inputs their hold
+margin. On run r31 this delayed the level table's SRAM clock by 23.1 ps; the
+SRAM's address inputs end the engines' level-request arbitration.
 
 The project's own clock check holds the tree to these figures, measured on the
 routed database with extracted parasitics, one corner at a time.

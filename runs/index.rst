@@ -291,3 +291,12 @@ standard-cell area without the SRAMs.
      - 0 router violations; sign-off DRC and LVS pass
      - 17,481
      - ``r30_eco_signoff.rst``
+   * - r31
+     - a third ECO round on r30's route (the level table's SRAM clock 23.1 ps later) and finish (slack from our own timing of the final database with the sign-off SDC)
+     - -11.6
+     - -0.06
+     - +10.5
+     - 0
+     - 0 router violations; DRC not run
+     - 17,481
+     - ``r31_eco_round3.rst``

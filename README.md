@@ -32,8 +32,17 @@ LVS, IR drop, `electrical`, `equiv` and `gatesim` among them:
   clock check fails on the clean database (`clk_core` skew 121.7 ps at SS
   against 80).
 
+A third ECO round (run r31, commits e519007 and 2aeef09) then gave the
+level table's SRAM a later clock (23.1 ps, lead 37.7 ps at SS) and repaired
+on r30's route. Our own timing of r31's final database with the sign-off's
+functional SDC reads setup -11.6 ps at SS on 9 endpoints (TNS -63.3 ps) on
+the same arbitration paths, and hold +10.5 ps. The sign-off command's
+`slack`, `clocks` and `electrical` checks, run alone on r31, read the same
+-11.6 ps and +10.5 ps, and `clocks` and `electrical` pass every item. The
+whole sign-off run, B0 and the hand-off views have not run on r31.
+
 Utilization is 54.78% at the floorplan by the Specification's measure,
-without tap cells, against 54% +/- 1, and the scan shift simulation passes
+without tap cells, against 54% +/- 1, and on r30 the scan shift simulation passes
 through all 16 chains. Every open item stands in `signoff/pending` with its
 figure.
 
@@ -62,7 +71,7 @@ functional SDC, so `scan_en` has no timing arc in them.
 | Four-state reset simulation | no unknown control output | passes | own check, RTL of r29 (commit 3c17643) | met |
 | Cells | planned 137,000, at most 205,500 | 114,823 in the synthesised netlist, 103,379 without buffers and ties; 128,139 placed in the final database | signoff `size` and `placement`, r30 (commit 20975c8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
 | Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan, without tap cells | 288.36 x 192.24 um; 54.78% at the floorplan | own check, r30 (commit 20975c8) | met |
-| Setup at SS, 1.111 ns | slack at least 0 | func -39.8 ps on 9 endpoints (TNS -157.4 ps), the level table's SRAM address behind the engines' level-request arbitration, then u_dispatch.more_busy -14.2 ps; shift +748.5 ps; TT +103.1 ps, FF +143.7 ps | signoff run, r30 (commit 20975c8) | open |
+| Setup at SS, 1.111 ns | slack at least 0 | r31, our own STA: -11.6 ps on 9 endpoints (TNS -63.3 ps); r30 sign-off: func -39.8 ps on 9 endpoints (TNS -157.4 ps), the level table's SRAM address behind the engines' level-request arbitration, then u_dispatch.more_busy -14.2 ps; shift +748.5 ps; TT +103.1 ps, FF +143.7 ps | own STA session, r31 (commit 2aeef09); signoff run, r30 (commit 20975c8) | open |
 | Hold at SS and FF | slack at least 0 | +23.2 ps at SS, +19.6 ps at TT, +10.2 ps at FF, func and shift with every flop timed | signoff run, r30 (commit 20975c8) | met |
 | Max transition | 200 ps | no pin over at SS, TT or FF (`electrical` 13 of 13 items) | signoff run, r30 (commit 20975c8) | met |
 | Clock-pin slew at TT (sign-off `clocks`) | 60 ps | every flop clock pin within it (`clocks` 16 of 17 items; the one failing item was the stale pending row, now removed) | signoff run, r30 (commit 20975c8) | met |
@@ -76,7 +85,7 @@ functional SDC, so `scan_en` has no timing arc in them.
 | Static IR drop per rail | at most 3% | 2.48% VDD, 2.72% VSS | signoff `ir`, r30 (commit 20975c8) | met |
 | Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 128,560 nets (1,066,243 um, 1,564,772 vias), DRC and LVS pass | signoff, r30 (commit 20975c8) | met |
 | B0 forecast | well inside 6% of cells | r28: 0.01% of cells at SS and at FF; not run on r30 | own script, r28 (commit 98b3531) | recorded on r28 |
-| A0 timing ECO on the routed database | every miss repaired | r30: two rounds, 1,165 and 85 cells, routers 37 and 32 min, 0 violations; setup -39.8 ps after it | `make finish`, r30 (commit 20975c8) | open |
+| A0 timing ECO on the routed database | every miss repaired | r30: two rounds, 1,165 and 85 cells, routers 37 and 32 min, 0 violations, setup -39.8 ps after it; r31: a third round on r30's route, 3 cells, router 33 min, 0 violations, setup -11.6 ps (own STA) | `make finish`, r30 (commit 20975c8); the third round's commands, r31 (commit 2aeef09) | open |
 | B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%), route clean; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS; sign-off setup -26.3 ps, hold +5.2 ps | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open; not run on r30 |
 
 The runs are described in `runs/`. Sign-off figures come from
@@ -118,7 +127,7 @@ forecast. In run r11, before the ECO joined the chain, it took 7 h 40 min on 15 
 which detailed routing took 2 h 6 min and global routing with its repair 1 h
 36 min, then 1 h 50 min of sign-off and 22 min of own checks. It runs outside
 CI. Detailed routing peaks at 47.5 GB, so it needs a 48 GB machine to itself.
-Run r11 had a swap file beside it, which stayed unused. The ECO stage with both rounds took
+Run r11 had a swap file beside it, which stayed unused. The ECO stage with two rounds took
 1 h 50 min and the finish stage 12 min in run r30, whose whole sign-off run
 took 77 min at 8 cores beside the B0 repair and the own checks.
 
@@ -142,7 +151,12 @@ trees). An output port that misses setup with its last logic gate over
 the buffered copy of its net driven nearest the port, with repeaters every
 70 um (`flow/port_gate.tcl`; port `feed_ready` in run r30). Where the
 extraction of that route still shows a setup, hold or slew miss, the stage
-repairs and routes a second time with small margins (`flow/eco.mk`). It extracts in
+repairs and routes a second time with small margins (`flow/eco.mk`), and a
+third time where the second route still misses. From the third round on, an
+SRAM whose inputs miss setup by more than 20 ps gets buffers of the tree's
+type in front of its clock pin, as far as its lead over the mean flop
+arrival at SS stays at least 35 ps, its outputs keep the setup margin and
+its inputs the hold margin (the level table's SRAM in run r31). It extracts in
 a session of its own, because extraction re-encodes the wires in memory (run
 r13). Pin access then runs once in a session of its own, and the route keeps
 the wires of every net that the repair did not change, so that the clock
