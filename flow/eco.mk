@@ -34,6 +34,18 @@ ECO3_SLEW_MARGIN ?= 10
 export ECO_SRAM_CLOCK_ROUND = 3
 export ECO_SRAM_LEAD_MIN = 35
 
+# A fourth round repairs on the third round's route where that still misses.
+# From this round on, a flop that launches a miss may take its clock one level
+# up its own tree, and a flop that misses by more than ECO4_LATE_CAPTURE_MISS
+# may get a later clock. On r31 the third round's route left 9 misses, down
+# to -11.6 ps, all launched by engine 4's level-request flop and engine 5's
+# state, both behind gated trees 50 to 60 ps later than the mean flop.
+ECO4_SETUP_MARGIN ?= 10
+ECO4_HOLD_MARGIN ?= 10
+ECO4_SLEW_MARGIN ?= 10
+ECO4_LATE_CAPTURE_MISS ?= 5
+export ECO_LAUNCH_ROUND = 4
+
 # A clock gate whose flops arrive on average this much (ps) before the
 # ungated flops gets a delay buffer at its clock pin.
 export GATE_EARLY_LIMIT = 20

@@ -287,6 +287,86 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
+# Launch clocks of flops that start misses, from round ECO_LAUNCH_ROUND on
+# A flop that launches a path missing setup takes its clock from the input net
+# of its leaf buffer, one level up its own tree and behind the same gate, so it
+# launches earlier by that buffer's delay. The move stands only while the
+# flop's input keeps the setup margin, its outputs the hold margin (scan
+# paths included, since scan_en is free here), its arrival stays within the
+# earliest clk_core flop and its clock pin within ECO_CLOCK_PIN_SLEW. On r31's
+# final database engine 4's level-request flop launched every miss at the
+# level table, down to -11.6 ps, from a clock of 413.2 ps against a mean of
+# 353.8 ps, with 114.5 ps of setup at its input and 36.7 ps of hold on its
+# outputs at FF.
+if {$round >= $::env(ECO_LAUNCH_ROUND)} {
+  set launch_starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 20 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    lappend launch_starts [get_full_name [get_property $path startpoint]]
+  }
+  set earliest_arrival $period
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![flop_master [$inst getMaster]] || [clock_domain $inst] ne "clk_core"} continue
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival ne "" && $arrival < $earliest_arrival} { set earliest_arrival $arrival }
+  }
+
+  set launch_flops {}
+  foreach name [lsort -unique $launch_starts] {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![flop_master [$inst getMaster]] || [clock_domain $inst] ne "clk_core"} continue
+    dict set launch_flops [$inst getName] [list $inst $cell]
+  }
+
+  dict for {name entry} $launch_flops {
+    lassign $entry inst cell
+    set clock_iterm [$inst findITerm CLK]
+    set leaf_net [$clock_iterm getNet]
+    set driver [lindex [lmap term [$leaf_net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "ECO: $name launches a miss, its clock driver is no buffer, left"
+      continue
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    set clock_pin [cell_pin $cell CLK]
+    set data_pin [cell_pin $cell D]
+    set output_pin [cell_pin $cell QN]
+    set start_arrival [get_property $clock_pin arrival_max_rise]
+    set start_slack [get_property $output_pin slack_max]
+
+    $clock_iterm disconnect
+    $clock_iterm connect $upper_net
+    est::estimate_parasitic_net [get_nets [$leaf_net getName]]
+    est::estimate_parasitic_net [get_nets [$upper_net getName]]
+    set arrival [get_property $clock_pin arrival_min_rise]
+    set setup [get_property $data_pin slack_max]
+    set hold [get_property $output_pin slack_min]
+    set slew [get_property $clock_pin slew_max]
+    set outcome [format "clock %.1f ps earlier, outputs %.1f ps, input setup %.1f ps, output hold %.1f ps, clock slew %.1f ps" \
+      [expr {$start_arrival - [get_property $clock_pin arrival_max_rise]}] \
+      [get_property $output_pin slack_max] $setup $hold $slew]
+    if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $arrival < $earliest_arrival
+        || $slew > $::env(ECO_CLOCK_PIN_SLEW)} {
+      # The pin returns to its leaf
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+      est::estimate_parasitic_net [get_nets [$leaf_net getName]]
+      est::estimate_parasitic_net [get_nets [$upper_net getName]]
+      puts [format "ECO: %s launches %.1f ps; one level up would give %s, left on its leaf" $name $start_slack $outcome]
+      continue
+    }
+    lappend clock_leaf_nets [$leaf_net getName] [$upper_net getName]
+    puts [format "ECO: %s launches %.1f ps and takes its clock from %s: %s" $name $start_slack [$upper_net getName] $outcome]
+  }
+
+  # The pins were moved in the database, behind the estimator's back
+  # (EST-0104 in the repair that follows), and a net whose pin returned
+  # takes its extracted wire again.
+  if {[dict size $launch_flops]} { estimate_edited $spef $clock_leaf_nets }
+}
+
 # Path ends are read out before any other timing query, which frees them
 set late_ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \

@@ -133,11 +133,12 @@ endef
 # those wires into 5_2_eco_placed.odb, then pin access and the route of the
 # changed nets into 5_2_eco.odb, and fill into 5_route.odb, which the finish
 # stage reads. A second round does the same on the first round's route where
-# its extraction still shows a miss, and a third on the second's (flow/eco.mk). Its routing needs the
+# its extraction still shows a miss, a third on the second's and a fourth on the
+# third's (flow/eco.mk). Its routing needs the
 # machine's memory, like the route stage.
 include flow/eco.mk
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO2_SLEW_MARGIN) $(ECO3_SETUP_MARGIN) $(ECO3_HOLD_MARGIN) $(ECO3_SLEW_MARGIN),\
+	$(call run_stage,eco,$(ECO_INPUTS),$(DONT_USE_BASE) $(ECO_CORES) $(ECO2_SETUP_MARGIN) $(ECO2_HOLD_MARGIN) $(ECO2_SLEW_MARGIN) $(ECO3_SETUP_MARGIN) $(ECO3_HOLD_MARGIN) $(ECO3_SLEW_MARGIN) $(ECO4_SETUP_MARGIN) $(ECO4_HOLD_MARGIN) $(ECO4_SLEW_MARGIN) $(ECO4_LATE_CAPTURE_MISS),\
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract \
 	    ECO_INPUT=5_2_route.odb ECO_SPEF=eco_extracted.spef && \
@@ -177,7 +178,27 @@ define eco_round_3
   if [ -f $(FLOW_RESULTS)/5_2_eco3_placed.odb ]; then \
     cp $(FLOW_RESULTS)/eco_rerouted_nets.txt $(FLOW_RESULTS)/eco2_rerouted_nets.txt && \
     $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
-      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco3_placed.odb,5_2_eco3); \
+      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco3_placed.odb,5_2_eco3) && \
+    $(call eco_round_4); \
+  fi
+endef
+
+# The fourth round, only after a third: launch clocks may move up their tree
+# there, and smaller misses get a later capture clock (flow/eco.mk)
+define eco_round_4
+  rm -f $(FLOW_RESULTS)/5_2_eco4_placed.odb && \
+  $(ORFS) NUM_CORES=$(ECO_CORES) run \
+    RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco4_extract \
+    ECO_INPUT=5_2_eco.odb ECO_SPEF=eco4_extracted.spef && \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES) run \
+    RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco4_repair ECO_ROUND=4 \
+    ECO_SETUP_MARGIN=$(ECO4_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO4_HOLD_MARGIN) \
+    ECO_SLEW_MARGIN=$(ECO4_SLEW_MARGIN) ECO_LATE_CAPTURE_MISS=$(ECO4_LATE_CAPTURE_MISS) \
+    ECO_INPUT=5_2_eco.odb ECO_SPEF=eco4_extracted.spef ECO_OUTPUT=5_2_eco4_placed.odb && \
+  if [ -f $(FLOW_RESULTS)/5_2_eco4_placed.odb ]; then \
+    cp $(FLOW_RESULTS)/eco_rerouted_nets.txt $(FLOW_RESULTS)/eco3_rerouted_nets.txt && \
+    $(call eco_route_attempts,$(ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' NUM_CORES=$(ECO_CORES),\
+      $(FLOW_RESULTS),$(FLOW_LOGS),5_2_eco4_placed.odb,5_2_eco4); \
   fi
 endef
 
