@@ -1097,8 +1097,9 @@ dispatch, far from their gate, end long leaf wires.
 The SDC is then read again, so that port budgets count from the built tree,
 and setup and hold are repaired on the same global route.
 
-The timing ECO on the routed database makes four kinds of clock change, all
-with buffers of the tree's type. Clock pins over the slew limit on one net,
+The timing ECO on the routed database makes five kinds of clock change, all
+with buffers of the tree's type or by moving a flop's clock pin within its
+own tree. Clock pins over the slew limit on one net,
 and flop clock pins over 60 ps at SS, share a buffer halfway along their wire,
 one for each group of pins within 40 um.
 The sign-off holds flop clock pins to 60 ps at TT, which these leaves reach at
@@ -1114,6 +1115,14 @@ buffer in front of its clock pin in the same way, as long as its lead stays
 at least 35 ps, its outputs keep their setup margin and its inputs their hold
 margin. On run r31 this delayed the level table's SRAM clock by 23.1 ps; the
 SRAM's address inputs end the engines' level-request arbitration.
+A fourth round runs only where the third round's route still misses. In it,
+a flop that launches a miss takes its clock from the input of its leaf
+buffer, one level up the tree behind the same gate, while its input keeps the
+setup margin, its outputs the hold margin, its clock pin 60 ps of slew at SS
+and its arrival stays within the earliest ``clk_core`` flop. Capture flops
+that miss by more than 5 ps get a later clock there as above. On run r32
+this took engine 4's level-request flop 44.1 ps earlier, since it launched
+every miss at the level table from a clock 59 ps after the mean flop.
 
 The project's own clock check holds the tree to these figures, measured on the
 routed database with extracted parasitics, one corner at a time.

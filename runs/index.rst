@@ -300,3 +300,12 @@ standard-cell area without the SRAMs.
      - 0 router violations; DRC not run
      - 17,481
      - ``r31_eco_round3.rst``
+   * - r32
+     - a fourth ECO round on r31's route (engine 4's level-request flop clocked one level up its tree) and finish; whole sign-off run; B0
+     - +4.5
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 17,481
+     - ``r32_eco_round4.rst``

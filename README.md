@@ -9,40 +9,29 @@ NIC carries two copies, one per feed port. The block is one flat digital
 design on ASAP7, to be closed at 900 MHz at the slow corner (SS, 0.63 V,
 100 C), with six tree engines and 12 SRAMs.
 
-![Final database of run r30: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r30_layout.png)
+![Final database of run r32: twelve SRAMs (dark, pin edge red) in two rows, cells in blue with registers coloured by unit, density caps in yellow, pins in red on the west, east and south edges](runs/images/r32_layout.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run against the reference model, with 99% line and branch
-coverage. The layout of this RTL is run r30: r29's detailed route (commit
-41154b6) through the timing ECO and the finish stage of commit 20975c8. Its
-whole sign-off run read SIGNOFF FAIL with 24 checks passed, routing, DRC,
-LVS, IR drop, `electrical`, `equiv` and `gatesim` among them:
+coverage. The layout of this RTL is run r32: r29's detailed route (commit
+41154b6) through four rounds of the timing ECO and the finish stage. Rounds
+one and two ran at commit 20975c8 (run r30), round three at 2aeef09 (run
+r31) and round four at 8c50f2b. The whole sign-off run of r32 read SIGNOFF
+FAIL with 26 checks passed, routing, DRC, LVS, IR drop, `clocks`, `rtl`,
+`electrical`, `equiv` and `gatesim` among them:
 
-* `slack` is open: setup -39.8 ps at SS in the functional mode on 9
-  endpoints (TNS -157.4 ps), at the level table's SRAM address behind 943 ps
-  of the engines' level-request arbitration and address select, then
-  `u_dispatch.more_busy` at -14.2 ps. Every other corner and mode meets
-  setup (func +103.1 ps at TT, +143.7 ps at FF, shift +748.5 ps at SS), and
-  hold is met in both modes (+10.2 ps at FF).
-* `clocks` and `rtl` pass every item. They read FAIL only because their
-  pending rows no longer applied, and those rows are removed. The final
-  netlist is proved equal to the RTL but for 2 of 52,411 compare points,
-  which rest on 20,000 random cycles.
+* `slack` meets every limit: setup +4.5 ps at SS in the functional mode
+  (TT +103.0 ps, FF +143.4 ps, shift +748.5 ps at SS) and hold +10.5 ps at
+  FF in both modes. It read FAIL only because its pending row no longer
+  applied, and that row is removed.
 * `faults` is open: the planted clock fault cannot be judged while the own
-  clock check fails on the clean database (`clk_core` skew 121.7 ps at SS
+  clock check fails on the clean database (`clk_core` skew 121.2 ps at SS
   against 80).
-
-A third ECO round (run r31, commits e519007 and 2aeef09) then gave the
-level table's SRAM a later clock (23.1 ps, lead 37.7 ps at SS) and repaired
-on r30's route. Our own timing of r31's final database with the sign-off's
-functional SDC reads setup -11.6 ps at SS on 9 endpoints (TNS -63.3 ps) on
-the same arbitration paths, and hold +10.5 ps. The sign-off command's
-`slack`, `clocks` and `electrical` checks, run alone on r31, read the same
--11.6 ps and +10.5 ps, and `clocks` and `electrical` pass every item. The
-whole sign-off run, B0 and the hand-off views have not run on r31.
+* The final netlist is proved equal to the RTL but for 2 of 52,411 compare
+  points, which rest on 20,000 random cycles.
 
 Utilization is 54.78% at the floorplan by the Specification's measure,
-without tap cells, against 54% +/- 1, and on r30 the scan shift simulation passes
+without tap cells, against 54% +/- 1, and the scan shift simulation passes
 through all 16 chains. Every open item stands in `signoff/pending` with its
 figure.
 
@@ -51,13 +40,11 @@ at the scan flops, because OpenSTA passes no clock through a clock gate whose
 test enable is a constant 1, and the flow's constraint checks fail on an
 unconstrained shift endpoint.
 
-B0 has not run on r30. Its last run, on r28's final database (the RTL before
-r29's changes), changed 0.82% of the cells with a clean route, SRAMs, clock
-cells and the grid unchanged, but 36 clock nets came out with other wires
-than in A0 and 15 data pins stayed over B0's 140 ps at SS, and its sign-off
-read setup -26.3 ps at SS and hold +5.2 ps at FF. `make handoff` wrote the
-views of both revisions from r28, the Liberty views from each revision's
-functional SDC, so `scan_en` has no timing arc in them.
+B0 on r32 is running; its last finished run, on r28's final database (the
+RTL before r29's changes), changed 0.82% of the cells with a clean route,
+SRAMs, clock cells and the grid unchanged, but 36 clock nets came out with
+other wires than in A0 and 15 data pins stayed over B0's 140 ps at SS, and
+its sign-off read setup -26.3 ps at SS and hold +5.2 ps at FF.
 
 ## Targets and results
 
@@ -69,23 +56,23 @@ functional SDC, so `scan_en` has no timing arc in them.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff `coverage`, RTL of r29 (commit 3c17643) | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff `mutants`, RTL of r29 (commit 3c17643) | met; survivors 19, 26 and 91 as on r27's RTL |
 | Four-state reset simulation | no unknown control output | passes | own check, RTL of r29 (commit 3c17643) | met |
-| Cells | planned 137,000, at most 205,500 | 114,823 in the synthesised netlist, 103,379 without buffers and ties; 128,139 placed in the final database | signoff `size` and `placement`, r30 (commit 20975c8) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
-| Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan, without tap cells | 288.36 x 192.24 um; 54.78% at the floorplan | own check, r30 (commit 20975c8) | met |
-| Setup at SS, 1.111 ns | slack at least 0 | r31, our own STA: -11.6 ps on 9 endpoints (TNS -63.3 ps); r30 sign-off: func -39.8 ps on 9 endpoints (TNS -157.4 ps), the level table's SRAM address behind the engines' level-request arbitration, then u_dispatch.more_busy -14.2 ps; shift +748.5 ps; TT +103.1 ps, FF +143.7 ps | own STA session, r31 (commit 2aeef09); signoff run, r30 (commit 20975c8) | open |
-| Hold at SS and FF | slack at least 0 | +23.2 ps at SS, +19.6 ps at TT, +10.2 ps at FF, func and shift with every flop timed | signoff run, r30 (commit 20975c8) | met |
-| Max transition | 200 ps | no pin over at SS, TT or FF (`electrical` 13 of 13 items) | signoff run, r30 (commit 20975c8) | met |
-| Clock-pin slew at TT (sign-off `clocks`) | 60 ps | every flop clock pin within it (`clocks` 16 of 17 items; the one failing item was the stale pending row, now removed) | signoff run, r30 (commit 20975c8) | met |
-| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 121.7 ps (FF: 88.3 ps), 317.3 to 439.0 ps, 35.9 to 67.6 ps | own check, r30 (commit 20975c8) | open (skew) |
-| SLVT share of cells | at most 32% | 4.92% (6,301 of 128,139 cells) | own check, r30 (commit 20975c8) | met |
-| Hold buffers | under 8% of cell area | 1.52% (3,653 buffers, 266.3 of 17,480.6 um2) | own check, r30 (commit 20975c8) | met |
-| Scan chains | 16, balanced, shift through all | 15 x 1,100 to 1,101 and 1 x 58; the shift simulation passes through every chain (16,561 flops, 2,302 shift cycles) | flow, r29 (commit 41154b6); own check, r30 (commit 20975c8) | met |
-| Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r30 (commit 20975c8) | met |
-| Equivalence, structure, crossings | pass | pass | signoff, r30 (commit 20975c8) | met |
+| Cells | planned 137,000, at most 205,500 | 114,823 in the synthesised netlist, 103,379 without buffers and ties; 128,143 placed in the final database | signoff `size` and `placement`, r32 (commit 8c50f2b) | met (the plan of 48,000 was corrected after synthesis, see the specification, section Status) |
+| Outline, 3:2 at 54% | fixed at RTL freeze, 54% +/- 1 at the floorplan, without tap cells | 288.36 x 192.24 um; 54.78% at the floorplan | own check, r32 (commit 8c50f2b) | met |
+| Setup at SS, 1.111 ns | slack at least 0 | func +4.5 ps (engine 5's state to u_dispatch.more_busy), TT +103.0 ps, FF +143.4 ps; shift +748.5 ps | signoff run, r32 (commit 8c50f2b) | met |
+| Hold at SS and FF | slack at least 0 | +23.6 ps at SS, +19.7 ps at TT, +10.5 ps at FF, func and shift with every flop timed | signoff run, r32 (commit 8c50f2b) | met |
+| Max transition | 200 ps | no pin over at SS, TT or FF (`electrical` 13 of 13 items) | signoff run, r32 (commit 8c50f2b) | met |
+| Clock-pin slew at TT (sign-off `clocks`) | 60 ps | every flop clock pin within it (`clocks` 16 of 16 items) | signoff run, r32 (commit 8c50f2b) | met |
+| Clock skew, insertion, SRAM lead at SS | 80 ps, 450 ps, 30 to 100 ps | 121.2 ps (FF: 87.8 ps), 317.5 to 438.7 ps, 36.0 to 67.7 ps | own check, r32 (commit 8c50f2b) | open (skew) |
+| SLVT share of cells | at most 32% | 4.92% (6,302 of 128,143 cells) | own check, r32 (commit 8c50f2b) | met |
+| Hold buffers | under 8% of cell area | 1.52% (3,654 buffers, 266.4 of 17,481.2 um2) | own check, r32 (commit 8c50f2b) | met |
+| Scan chains | 16, balanced, shift through all | 15 x 1,100 to 1,101 and 1 x 58; the shift simulation passes through every chain (16,561 flops, 2,302 shift cycles) | flow, r29 (commit 41154b6); own check, r32 (commit 8c50f2b) | met |
+| Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r32 (commit 8c50f2b) | met |
+| Equivalence, structure, crossings | pass | pass | signoff, r32 (commit 8c50f2b) | met |
 | Netlist against RTL | proved equal | final netlist: every item passes; 2 of 52,411 compare points (u_level_table.pending_mask[52] and pending_wdata[52]) rest on 20,000 random cycles | signoff `rtl`, r30 (commit 20975c8) | met in A0; B0 not run on r30 |
-| Static IR drop per rail | at most 3% | 2.48% VDD, 2.72% VSS | signoff `ir`, r30 (commit 20975c8) | met |
-| Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 128,560 nets (1,066,243 um, 1,564,772 vias), DRC and LVS pass | signoff, r30 (commit 20975c8) | met |
-| B0 forecast | well inside 6% of cells | r28: 0.01% of cells at SS and at FF; not run on r30 | own script, r28 (commit 98b3531) | recorded on r28 |
-| A0 timing ECO on the routed database | every miss repaired | r30: two rounds, 1,165 and 85 cells, routers 37 and 32 min, 0 violations, setup -39.8 ps after it; r31: a third round on r30's route, 3 cells, router 33 min, 0 violations, setup -11.6 ps (own STA) | `make finish`, r30 (commit 20975c8); the third round's commands, r31 (commit 2aeef09) | open |
+| Static IR drop per rail | at most 3% | 2.48% VDD, 2.72% VSS | signoff `ir`, r32 (commit 8c50f2b) | met |
+| Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 128,564 nets (1,066,259 um, 1,564,860 vias), DRC and LVS pass | signoff, r32 (commit 8c50f2b) | met |
+| B0 forecast | well inside 6% of cells | 0.05% of cells at SS and 0.02% at FF; 0 endpoints under 10 ps of hold; 66 data nets over 140 ps at SS (worst 194.5 ps) | own script, r32 (commit 8c50f2b) | recorded |
+| A0 timing ECO on the routed database | every miss repaired | four rounds: 1,165 and 85 cells (r30), 3 cells (r31), 2 cells and one launch clock moved (r32); routers 37, 32, 33 and 22.5 min, 0 violations; setup +4.5 ps after it | `make finish` rounds one and two, r30 (commit 20975c8); the rounds' own commands, r31 (commit 2aeef09) and r32 (commit 8c50f2b) | met |
 | B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%), route clean; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS; sign-off setup -26.3 ps, hold +5.2 ps | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open; not run on r30 |
 
 The runs are described in `runs/`. Sign-off figures come from
@@ -128,8 +115,10 @@ which detailed routing took 2 h 6 min and global routing with its repair 1 h
 36 min, then 1 h 50 min of sign-off and 22 min of own checks. It runs outside
 CI. Detailed routing peaks at 47.5 GB, so it needs a 48 GB machine to itself.
 Run r11 had a swap file beside it, which stayed unused. The ECO stage with two rounds took
-1 h 50 min and the finish stage 12 min in run r30, whose whole sign-off run
-took 77 min at 8 cores beside the B0 repair and the own checks.
+1 h 50 min and the finish stage 12 min in run r30; r32's fourth round took
+about 50 min with its extraction and route, the finish stage 8 min, and
+the whole sign-off run 51 min at 8 cores
+beside the B0 repair, the own checks and the A0 hand-off views.
 
 Other targets: `make cases` writes the test cases again, `make unit` runs
 the unit testbenches (a scratch copy of the RTL can be tested with
@@ -156,7 +145,13 @@ third time where the second route still misses. From the third round on, an
 SRAM whose inputs miss setup by more than 20 ps gets buffers of the tree's
 type in front of its clock pin, as far as its lead over the mean flop
 arrival at SS stays at least 35 ps, its outputs keep the setup margin and
-its inputs the hold margin (the level table's SRAM in run r31). It extracts in
+its inputs the hold margin (the level table's SRAM in run r31). A fourth
+round runs where the third route still misses. In it, a flop that launches
+a miss takes its clock from its leaf buffer's input, one level up its own
+tree, as far as its input setup, its output hold, its clock-pin slew and the
+earliest flop arrival allow, and capture flops that miss by more than 5 ps
+get a later clock (engine 4's level-request flop, 44.1 ps earlier, in run
+r32). It extracts in
 a session of its own, because extraction re-encodes the wires in memory (run
 r13). Pin access then runs once in a session of its own, and the route keeps
 the wires of every net that the repair did not change, so that the clock
