@@ -165,6 +165,80 @@ skew range, so skew is unchanged. It stays over 80 ps.
 B0
 ==
 
-B0 repair, route and finish ran on r32's final database; its sign-off had not ended when this record was written.
+B0's repair, the route of its changed nets and its finish stage ran on
+r32's final database through the commands of ``flow/b0.mk``, without its
+stage stamps, which would have run the A0 ECO again. The repair::
+
+    === A0 database, extracted, B0 constraints
+    worst slack max 4.51
+    worst slack min 5.51
+    max slew violations: 198 (20 on clock nets, 178 on data nets)
+    Relay: 40 buffers on data nets over the slew limit
+    === after repair, changed nets estimated
+    worst slack max 11.11
+    worst slack min 5.51
+    max slew violations: 21 (20 on clock nets, 1 on data nets)
+    B0: 1097 cells added or resized, 1911 nets with new guides
+
+The route kept 127,554 nets' wires and routed 2,066 in 25 min, 0
+violations, 47.7 GB peak. ``make b0-metrics``::
+
+    b0_changes PASS cells 0.86% (1097 of 128143 standard cells: 1056 added, 0 removed, 41 resized, 0 moved; limit 6%)
+    b0_changes PASS srams 0 moved or changed
+    b0_changes PASS clock_cells 0 of 1773 added, removed, resized or moved
+    b0_changes FAIL clock_nets 40 of 1775 with other pins or wires (clknet_leaf_332_clk_core, clknet_leaf_334_clk_core, clknet_leaf_312_clk_core)
+    b0_changes PASS grid 0 supply shapes added, removed or changed, of 290149
+    b0_slew FAIL data func slow: 76 of 444634 pins over 140 ps, worst 280.8 ps at _192010_/B
+    b0_slew PASS clock func slow: 0 of 21315 pins over 200 ps, worst 158.9 ps at clkbuf_leaf_8_u_dispatch.g_queue[1].u_gate.gated_clk/A
+    b0_slew FAIL data func fast: 54 of 444634 pins over 140 ps, worst 276.6 ps at _137686_/A1
+    slvt PASS 6_final.odb 4.94% (6385 of 129199 cells, limit 32%)
+    hold_buffers PASS 6_final.odb 1.51% (3656 buffers, 266.5 of 17633.0 um2, limit under 8%)
+
+``signoff run signoff/qrt_b0.toml --record -j 8``, 43 min::
+
+    PASS  frozen       10 of 10 items passed, 459 s
+    OPEN  electrical   7 of 13 items passed, 1197 s
+            fail slew/func/SS: 98 pins over; worst _192010_/B 0.2808 ns (at most 0.14), _137686_/A1 0.2792 ns (at most 0.14)
+    OPEN  slack        35 of 36 items passed, 1200 s
+            fail setup/func/SS: -0.066412 ns (at least 0), g_engine[4].u_engine.level_req_valid$_SDFFE_PP0P_/QN to u_level_table.pending_wdata[35]$_SDFFCE_PP0P_/D; 199 of 34500 endpoints miss, by 3.506 ns in all
+    FAIL  clocks       16 of 17 items passed, 1770 s
+            fail pending/*: nothing fails under the pending row qrt_b0:clocks: remove the row
+    FAIL  rtl          7 of 8 items passed, 1811 s
+            fail pending/*: nothing fails under the pending row qrt_b0:rtl: remove the row
+    PASS  routing      6 of 6 items passed, 2521 s
+    OPEN  faults       3 of 4 items passed, 47 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row qrt_b0:record: remove the row
+    SIGNOFF FAIL qrt_b0 (not signed off): 24 passed; failed: rtl, clocks, record; open: slack, electrical, faults; not applicable: lock, antenna, rebuilt, levels
+
+``rtl`` proves the B0 netlist equal to the RTL but for the same 2 of 52,411
+compare points as A0, and ``clocks`` passes every item; their rows, and the
+record row, are removed. Hold is met with B0's 10 ps uncertainty: +14.8 ps
+at SS, +10.4 ps at TT and +5.0 ps at FF. Setup reads +93.0 ps at TT and
++137.2 ps at FF, but -66.4 ps at SS, where A0 reads +4.5 ps::
+
+    2   13.9951    0.0223    0.0318    0.4848 v place37761/Y (BUFx10_ASAP7_75t_SL)
+    1   19.3872    0.0177    0.0380    0.5227 v wire47415/Y (BUFx16f_ASAP7_75t_SL)
+    2   24.6537    0.0663    0.0640    0.5867 v b0_slew_relay_2650213/Y (BUFx4f_ASAP7_75t_L)
+    1    1.2269    0.0170    0.0860    0.6727 v rebuffer49169/Y (BUFx2_ASAP7_75t_L)
+    ...
+    1    1.3221    0.0237    0.1026    1.1937 v _133536_/Y (OA211x2_ASAP7_75t_R)
+    ...
+    1    3.5652    0.0369    0.1013    1.4524 ^ _133541_/Y (OA21x2_ASAP7_75t_R)
+                                       -0.0664   slack (VIOLATED)
+
+The level-request net reached 148 ps of slew at SS in A0, so B0's slew step
+relayed it with a BUFx4f, which costs 64 ps, and gates that drive nets
+routed again by B0 take about 100 ps each. The repair's estimate had read
++11.1 ps and one data net over the limit. The wires of the nets that B0
+routes come out much longer or more resistive than their placement
+estimate (net49268 of the B0 buffer ``wire49284`` carries 35.6 fF of wire to
+a load 74 um away, and its far pin reads 280.8 ps), which the B0 flow, with
+one round, does not repair. A second B0 round on B0's own extracted route,
+as in A0, has not been tried.
+
+The hand-off views of both revisions (GDS, netlist, SPEF, SDC by mode, LEF
+and Liberty for SS and FF) were written from r32 and its B0 through the
+commands of ``make handoff``.
 
 The picture ``images/r32_layout.png`` is r32's final database.

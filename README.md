@@ -16,7 +16,9 @@ every testbench run against the reference model, with 99% line and branch
 coverage. The layout of this RTL is run r32: r29's detailed route (commit
 41154b6) through four rounds of the timing ECO and the finish stage. Rounds
 one and two ran at commit 20975c8 (run r30), round three at 2aeef09 (run
-r31) and round four at 8c50f2b. The whole sign-off run of r32 read SIGNOFF
+r31) and round four at 8c50f2b. Rounds three and four ran through the
+stage's own commands, so `make finish` at 8c50f2b runs the whole ECO stage
+again to rebuild this database. The whole sign-off run of r32 read SIGNOFF
 FAIL with 26 checks passed, routing, DRC, LVS, IR drop, `clocks`, `rtl`,
 `electrical`, `equiv` and `gatesim` among them:
 
@@ -40,11 +42,20 @@ at the scan flops, because OpenSTA passes no clock through a clock gate whose
 test enable is a constant 1, and the flow's constraint checks fail on an
 unconstrained shift endpoint.
 
-B0 on r32 is running; its last finished run, on r28's final database (the
-RTL before r29's changes), changed 0.82% of the cells with a clean route,
-SRAMs, clock cells and the grid unchanged, but 36 clock nets came out with
-other wires than in A0 and 15 data pins stayed over B0's 140 ps at SS, and
-its sign-off read setup -26.3 ps at SS and hold +5.2 ps at FF.
+B0 ran on r32's final database: its repair, the route of the nets it
+changed and the finish stage, through the stages' own commands. It changed
+0.86% of the cells with a clean route, SRAMs, clock cells and the grid
+unchanged, and its whole sign-off run read SIGNOFF FAIL with 24 checks
+passed. `rtl` and `clocks` pass every item on the B0 netlist and read FAIL
+only on their stale pending rows, which are removed, and hold is met with
+B0's 10 ps uncertainty (+5.0 ps at FF). Setup misses by 66.4 ps at SS on
+199 endpoints, on the level-request paths that A0 meets by 4.5 ps, and 76
+data pins are over B0's 140 ps at SS, worst 280.8 ps. Both come from the
+B0 route: the repair's estimate read +11.1 ps and one data net over the
+limit, and its slew relay on the level-request net added 64 ps. 40 clock
+nets came out with other wires than in A0. The hand-off views of both
+revisions were written from r32 and its B0, the Liberty views from each
+revision's functional SDC, so `scan_en` has no timing arc in them.
 
 ## Targets and results
 
@@ -68,12 +79,12 @@ its sign-off read setup -26.3 ps at SS and hold +5.2 ps at FF.
 | Scan chains | 16, balanced, shift through all | 15 x 1,100 to 1,101 and 1 x 58; the shift simulation passes through every chain (16,561 flops, 2,302 shift cycles) | flow, r29 (commit 41154b6); own check, r32 (commit 8c50f2b) | met |
 | Gate-level bench, random and all-ones starts | all pass | 22 of 22 items on the synthesised and final netlists | signoff `gatesim`, r32 (commit 8c50f2b) | met |
 | Equivalence, structure, crossings | pass | pass | signoff, r32 (commit 8c50f2b) | met |
-| Netlist against RTL | proved equal | final netlist: every item passes; 2 of 52,411 compare points (u_level_table.pending_mask[52] and pending_wdata[52]) rest on 20,000 random cycles | signoff `rtl`, r30 (commit 20975c8) | met in A0; B0 not run on r30 |
+| Netlist against RTL | proved equal | A0 and B0 final netlists: every item passes; 2 of 52,411 compare points (u_level_table.pending_mask[52] and pending_wdata[52]) rest on 20,000 random cycles | signoff `rtl`, r32 and its B0 (commit 8c50f2b) | met |
 | Static IR drop per rail | at most 3% | 2.48% VDD, 2.72% VSS | signoff `ir`, r32 (commit 8c50f2b) | met |
 | Routing, DRC, LVS | clean | 0 opens, 0 shorts and 0 violations on 128,564 nets (1,066,259 um, 1,564,860 vias), DRC and LVS pass | signoff, r32 (commit 8c50f2b) | met |
 | B0 forecast | well inside 6% of cells | 0.05% of cells at SS and 0.02% at FF; 0 endpoints under 10 ps of hold; 66 data nets over 140 ps at SS (worst 194.5 ps) | own script, r32 (commit 8c50f2b) | recorded |
 | A0 timing ECO on the routed database | every miss repaired | four rounds: 1,165 and 85 cells (r30), 3 cells (r31), 2 cells and one launch clock moved (r32); routers 37, 32, 33 and 22.5 min, 0 violations; setup +4.5 ps after it | `make finish` rounds one and two, r30 (commit 20975c8); the rounds' own commands, r31 (commit 2aeef09) and r32 (commit 8c50f2b) | met |
-| B0 ECO | pass, at most 6% of cells changed | r28: 1,038 cells changed (0.82%), route clean; 36 of 1,750 clock nets with other wires than A0; 15 data pins over 140 ps at SS; sign-off setup -26.3 ps, hold +5.2 ps | `make b0`, `make b0-metrics` and `make b0-signoff`, r28 (commit 98b3531) | open; not run on r30 |
+| B0 ECO | pass, at most 6% of cells changed | r32: 1,097 cells changed (0.86%), route clean, SRAMs, clock cells and grid unchanged; 40 of 1,775 clock nets with other wires than A0; 76 data pins over 140 ps at SS (worst 280.8 ps); sign-off setup -66.4 ps at SS on 199 endpoints, hold +5.0 ps at FF; `rtl` and `clocks` pass every item | B0 repair, route and finish commands, `make b0-metrics` and the B0 sign-off run, r32 (commit 8c50f2b) | open |
 
 The runs are described in `runs/`. Sign-off figures come from
 `signoff run signoff/qrt.toml` on the final database with extracted parasitics,
