@@ -105,14 +105,13 @@ the four-state reset simulation and the unit testbenches under Verilator
 (`tb/unit/run.sh`, about three minutes on three threads). Each branch keeps
 its log in `build/checks/`, a failed branch fails the run, and the run ends
 with a table of branch and step times. The total is the flow branch's time.
-In a dry run of commit c7d3c0b with an empty HOME, on a machine shared with
-the sign-off run and the B0 repair of r28, it took 1,757 s (synthesis 485 s,
-floorplan 144 s, global placement 921 s, legalisation 32 s, the floorplan
-check 19 s and `--early` 156 s), while the other branches ended within 7
-minutes (mutants 396 s, unit testbenches 161 s). That is over the 20-minute
-aim. A dry run of commit 3c17643 on 6 cores (4 for the flow), beside the
-tree stage of r29, passed every branch in 2,155 s (mutants 1,173 s on 2
-cores).
+In a dry run of commit 148ded2 with an empty HOME, with nothing else
+running, it took 1,135 s (synthesis 347 s, floorplan 89 s, global placement
+578 s, legalisation 20 s, the floorplan check 14 s and `--early` 87 s),
+within the 20-minute aim, while the other branches ended within 5 minutes
+(mutants 287 s, unit testbenches 107 s). Shared with other runs it takes
+longer: a dry run of commit c7d3c0b beside the sign-off run and the B0
+repair of r28 took 1,757 s.
 Global placement is most of it, since its routability mode estimates the
 routing twelve times on 118,000 cells. CI calls it from `.ci/run`.
 
